@@ -1,0 +1,11 @@
+# ============================================================================
+# conftest.py
+# Puts the reference model on the import path
+# ============================================================================
+
+import os
+import sys
+
+MODEL = os.path.join(os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__)))),
+                     "model")
+sys.path.insert(0, MODEL)
