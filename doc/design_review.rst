@@ -167,3 +167,13 @@ Section 2 says which of these have been run so far.
        check bits at once; a codeword copies its table when its header is
        accepted.
      - Bench table-atomic run; Interface Specification section 4.
+   * - R18
+     - The planned register file of two 64-entry words holds each row for
+       128 cycles, but entry ``j`` of a row is last read in the cycle in
+       which the next row writes it. The second word doubles the five read
+       ports (7,909 of a lane's cells in its trial synthesis).
+     - low
+     - One 64-entry word, with entries 1 and 2 copied at the end of a row
+       for the Chase evaluator (4,682 cells).
+     - Lane unit test (read-before-write in every cycle, rows back to back
+       with stalls); bench decodes against the model.

@@ -373,8 +373,8 @@ Unit               Function
 ``router``         bank ports, window cut, delay line, merge and sign compare
 ``check_lane``     v2c subtraction, register file, min-sum tracker, Chase
                    evaluator, check values and new posteriors (four copies)
-``lane_regfile``   2 words x 64 entries x 8 bits, one write port, five
-                   64-way read ports
+``lane_regfile``   64 entries x 8 bits, one write port, five 64-way read
+                   ports
 ``check_state``    reads old and writes new check values in the three
                    check-state banks
 ``corr_output``    reads hard decisions after a decode and streams the frame
@@ -411,8 +411,11 @@ the words are written back. ``D`` is odd. A stall freezes every pipeline
 flop for one cycle and is known two slots ahead from the schedule tables; the
 stall decision reaches the flops through a registered fan-out tree.
 
-A lane writes a row's 64 inputs into one register-file word while the other
-word is read for the previous row's outputs. A lane's output for slot ``j``
+A lane keeps a row's 64 inputs in a register file of 64 entries. The fifth
+read port reads entry ``j`` for the previous row's output in the same cycle
+in which the next row writes it, so one word serves both rows. The Chase
+evaluator can still need entries 1 and 2 of a row after the next row has
+written them, so those two are copied when the row ends. A lane's output for slot ``j``
 of a row appears exactly 74 cycles (without stalls) after its input for slot
 ``j``. After the last input of a Hamming row the Chase evaluator reads the 16
 candidate magnitudes over four cycles on four read ports; each read takes one
