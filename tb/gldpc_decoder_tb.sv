@@ -1542,6 +1542,7 @@ module gldpc_decoder_tb;
 
   task automatic run_limit();
     vector_set_t set = vector_sets["limit"];
+    vector_set_t resume;
     int          failing = 0;
 
     say($sformatf("limit set at LIMIT %0d", set.limit));
@@ -1555,6 +1556,17 @@ module gldpc_decoder_tb;
     check(failing > 0, "limit set holds no codeword that fails");
     wait_idle("limit set");
     expect_counters(set.count, failing, "after the limit set");
+
+    // A candidate iteration that does not converge, then the 88-cycle gap
+    resume = vector_sets["resume"];
+    say($sformatf("resume set at LIMIT %0d", resume.limit));
+    set_limit(resume.limit);
+    for (int c = 0; c < resume.count; c++) begin
+      send(new_job(resume.first + c));
+      if (!cw_converged(resume.first + c)) failing++;
+    end
+    wait_idle("resume set");
+    expect_counters(set.count + resume.count, failing, "after the resume set");
   endtask
 
   // =========================================================================
@@ -1750,6 +1762,26 @@ module gldpc_decoder_tb;
       decoded++;
       expect_counters(decoded, decoded, $sformatf("after the %s reset", kinds[kind]));
     end
+
+    // Test mode: the reset pins drive the resets without the synchronizers
+    say("test mode: a core reset pin acts without the synchronizer");
+    wait_core_cycles(20);
+    check(soft_ready, "soft_ready high while idle, before the test-mode reset");
+    move_off_edges();
+    test_mode = 1'b1;
+    wait_core_cycles(4);
+    move_off_edges();
+    assert_core_reset();
+    wait_core_cycles(2);
+    check(!soft_ready && !corr_valid, "soft_ready and corr_valid low two cycles into a test-mode core reset");
+    move_off_edges();
+    release_core_reset();
+    wait_core_cycles(4);
+    move_off_edges();
+    test_mode = 1'b0;
+    pulse_core_reset(reset_min_ns);
+    wait_core_cycles(40);
+    reg_expect(ADDR_LIMIT, 32'(limit), "LIMIT after the test-mode reset");
   endtask
 
   // =========================================================================
@@ -1828,6 +1860,7 @@ module gldpc_decoder_tb;
     load_set("limit");
     load_set("noisy");
     load_set("chase");
+    load_set("resume");
     make_zero_frame();
     if (errors != 0) finish_run();
 

@@ -1,0 +1,212 @@
+# ------------------------------------------------------------------------------
+# Makefile: gldpc_decoder implementation flow
+# ------------------------------------------------------------------------------
+
+SHELL             := /bin/bash
+.SHELLFLAGS       := -o pipefail -c
+
+# Design
+DESIGN            ?= gldpc_decoder
+DESIGN_JSON       ?= design.json
+SIGNOFF_CONFIG    ?= signoff/$(DESIGN).toml
+BUILD             ?= build/$(DESIGN)
+STAMPS            ?= $(BUILD)/stamps
+REPORTS           ?= $(BUILD)/reports
+LOGS              ?= $(BUILD)/logs
+
+# Tools
+NUM_CORES         ?= 8
+FLOW_HOME         ?= /opt/orfs/flow
+PLATFORM_DIR      ?= $(FLOW_HOME)/platforms/asap7
+OPENROAD          ?= openroad
+OPENROAD_RUN       = $(OPENROAD) -no_init -no_splash -threads $(NUM_CORES) -exit
+SIGNOFF           ?= signoff
+PYTHON            ?= python3
+
+# Synthesis
+ASAP7_USE_VT      ?= LVT RVT SLVT
+ABC_AREA          ?= 0
+# The platform sets DONT_USE_CELLS itself, so it is given on make's command line.
+# DFFHQx4 and DFFLQx4 have no scan twin.
+DONT_USE_CELLS    ?= *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
+RTL_FILES         := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))' 2>/dev/null)
+
+# Floorplan, grid and placement
+CORE_UTILIZATION  ?= 53
+CORE_ASPECT       ?= 1.5
+MIN_ROUTING_LAYER ?= M2
+MAX_ROUTING_LAYER ?= M7
+PLACE_DENSITY     ?= 0.60
+
+export DESIGN PLATFORM_DIR ASAP7_USE_VT DONT_USE_CELLS CORE_UTILIZATION CORE_ASPECT
+export MIN_ROUTING_LAYER MAX_ROUTING_LAYER PLACE_DENSITY REPORTS NUM_CORES
+
+# Stage databases
+SYNTH_NETLIST      = $(BUILD)/1_synth.v
+FLOORPLAN_ODB      = $(BUILD)/2_floorplan.odb
+PDN_ODB            = $(BUILD)/2_pdn.odb
+GLOBAL_PLACE_ODB   = $(BUILD)/3_1_global_place.odb
+PLACE_ODB          = $(BUILD)/3_place.odb
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+    DESIGN_CONFIG=$(CURDIR)/flow/config.mk PROJECT_ROOT=$(CURDIR) \
+    RTL_FILES="$(RTL_FILES)" ASAP7_USE_VT="$(ASAP7_USE_VT)" ABC_AREA=$(ABC_AREA) \
+    DONT_USE_CELLS="$(DONT_USE_CELLS)" NUM_CORES=$(NUM_CORES) \
+    WORK_HOME=$(CURDIR)/$(BUILD)/orfs RESULTS_DIR=$(CURDIR)/$(BUILD)/orfs/results \
+    LOG_DIR=$(CURDIR)/$(LOGS) REPORTS_DIR=$(CURDIR)/$(REPORTS) \
+    OBJECTS_DIR=$(CURDIR)/$(BUILD)/orfs/objects TMPDIR=/tmp
+
+# A stage is redone when the hash of its inputs and settings changes. The stamp
+# is rewritten only then, so make's dates follow content.
+define stamp
+	@mkdir -p $(STAMPS)
+	@{ sha256sum $(1); printf '%s\n' $(2); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $@) changed"; fi
+endef
+
+.PHONY: all synth floorplan pdn global-place place timing early ci-flow ci-checks check-floorplan check-floorplan-cases FORCE
+
+all: place
+
+# ------------------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------------------
+
+# Synthesis reads the SDC only for its clock period.
+SYNTH_PERIOD = $(shell sed -nE 's/.*-period\s+([0-9.]+).*/\1/p' constraints/func.sdc | head -1)
+
+$(STAMPS)/synth.sha: FORCE
+	@test -n "$(RTL_FILES)" || { echo "no RTL listed in $(DESIGN_JSON)"; exit 1; }
+	$(call stamp,$(RTL_FILES) flow/config.mk,period=$(SYNTH_PERIOD) vt="$(ASAP7_USE_VT)" abc_area=$(ABC_AREA) dont_use="$(DONT_USE_CELLS)")
+
+$(SYNTH_NETLIST): $(STAMPS)/synth.sha
+	@mkdir -p $(LOGS) $(REPORTS)
+	rm -rf $(BUILD)/orfs
+	$(ORFS) do-yosys-canonicalize do-yosys
+	cp $(BUILD)/orfs/results/1_2_yosys.v $@
+
+synth: $(SYNTH_NETLIST)
+
+# ------------------------------------------------------------------------------
+# Floorplan, grid and placement
+# ------------------------------------------------------------------------------
+
+$(STAMPS)/floorplan.sha: $(SYNTH_NETLIST) FORCE
+	$(call stamp,$(SYNTH_NETLIST) flow/load.tcl flow/floorplan.tcl,util=$(CORE_UTILIZATION) aspect=$(CORE_ASPECT) vt="$(ASAP7_USE_VT)")
+
+$(FLOORPLAN_ODB): $(STAMPS)/floorplan.sha
+	@mkdir -p $(LOGS)
+	SYNTH_NETLIST=$(SYNTH_NETLIST) OUTPUT_ODB=$@ $(OPENROAD_RUN) flow/floorplan.tcl 2>&1 | tee $(LOGS)/2_floorplan.log
+
+$(STAMPS)/pdn.sha: $(FLOORPLAN_ODB) FORCE
+	$(call stamp,$(FLOORPLAN_ODB) flow/load.tcl flow/pdn.tcl,)
+
+$(PDN_ODB): $(STAMPS)/pdn.sha
+	INPUT_ODB=$(FLOORPLAN_ODB) OUTPUT_ODB=$@ $(OPENROAD_RUN) flow/pdn.tcl 2>&1 | tee $(LOGS)/2_pdn.log
+
+$(STAMPS)/global_place.sha: $(PDN_ODB) FORCE
+	$(call stamp,$(PDN_ODB) flow/load.tcl flow/global_place.tcl constraints/func.sdc constraints/common.sdc,density=$(PLACE_DENSITY) layers=$(MIN_ROUTING_LAYER)-$(MAX_ROUTING_LAYER))
+
+$(GLOBAL_PLACE_ODB): $(STAMPS)/global_place.sha
+	INPUT_ODB=$(PDN_ODB) OUTPUT_ODB=$@ $(OPENROAD_RUN) flow/global_place.tcl 2>&1 | tee $(LOGS)/3_1_global_place.log
+
+$(STAMPS)/place.sha: $(GLOBAL_PLACE_ODB) FORCE
+	$(call stamp,$(GLOBAL_PLACE_ODB) flow/load.tcl flow/place.tcl constraints/func.sdc constraints/common.sdc,layers=$(MIN_ROUTING_LAYER)-$(MAX_ROUTING_LAYER))
+
+$(PLACE_ODB): $(STAMPS)/place.sha
+	INPUT_ODB=$(GLOBAL_PLACE_ODB) OUTPUT_ODB=$@ $(OPENROAD_RUN) flow/place.tcl 2>&1 | tee $(LOGS)/3_place.log
+
+floorplan: $(FLOORPLAN_ODB)
+pdn: $(PDN_ODB)
+global-place: $(GLOBAL_PLACE_ODB)
+place: $(PLACE_ODB)
+
+# ------------------------------------------------------------------------------
+# Placed timing
+# ------------------------------------------------------------------------------
+
+$(REPORTS)/timing_%.rpt: $(PLACE_ODB) flow/report.tcl constraints/%.sdc constraints/common.sdc
+	@mkdir -p $(REPORTS)
+	INPUT_ODB=$(PLACE_ODB) MODE=$* $(OPENROAD_RUN) flow/report.tcl 2>&1 | tee $(LOGS)/3_timing_$*.log
+
+timing: $(REPORTS)/timing_func.rpt $(REPORTS)/timing_shift.rpt
+
+# ------------------------------------------------------------------------------
+# Checks
+# ------------------------------------------------------------------------------
+
+ci-checks: $(PLACE_ODB)
+	INPUT_ODB=$(PLACE_ODB) MODE=func  $(OPENROAD_RUN) flow/check_sdc.tcl 2>&1 | tee $(LOGS)/check_sdc_func.log
+	INPUT_ODB=$(PLACE_ODB) MODE=shift $(OPENROAD_RUN) flow/check_sdc.tcl 2>&1 | tee $(LOGS)/check_sdc_shift.log
+	INPUT_ODB=$(PLACE_ODB) $(OPENROAD_RUN) flow/check_layout.tcl 2>&1 | tee $(LOGS)/check_layout.log
+
+early: $(PLACE_ODB)
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(PLACE_ODB)
+
+check-floorplan: $(FLOORPLAN_ODB) $(PLACE_ODB)
+	FLOORPLAN_ODB=$(FLOORPLAN_ODB) PLACED_ODB=$(PLACE_ODB) $(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl
+
+# Each case plants one fault in a copy of the floorplan; the check must fail
+# on exactly the item the case names in its "expect:" line.
+FLOORPLAN_CASES = $(filter-out %/plant.tcl,$(wildcard tests/cases/floorplan/*.tcl))
+
+check-floorplan-cases: $(FLOORPLAN_ODB) $(PLACE_ODB)
+	@mkdir -p $(BUILD)/cases
+	@for case in $(FLOORPLAN_CASES); do \
+	    name=$$(basename $$case .tcl); \
+	    expect=$$(sed -n 's/^# expect: //p' $$case); \
+	    test -n "$$expect" || { echo "$$case names no expected failure"; exit 1; }; \
+	    INPUT_ODB=$(FLOORPLAN_ODB) OUTPUT_ODB=$(BUILD)/cases/$$name.odb CASE=$$case \
+	        $(OPENROAD) -no_init -no_splash -exit tests/cases/floorplan/plant.tcl > $(BUILD)/cases/$$name.plant.log 2>&1 \
+	        || { echo "$$name: the fault could not be planted"; cat $(BUILD)/cases/$$name.plant.log; exit 1; }; \
+	    if FLOORPLAN_ODB=$(BUILD)/cases/$$name.odb PLACED_ODB=$(PLACE_ODB) \
+	        $(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl > $(BUILD)/cases/$$name.log 2>&1; then \
+	        echo "$$name: check_floorplan passed a bad floorplan"; exit 1; \
+	    fi; \
+	    failed=$$(grep '^FAIL' $(BUILD)/cases/$$name.log | sed 's/: .*//'); \
+	    if [ "$$failed" != "FAIL $$expect" ]; then \
+	        echo "$$name: expected only 'FAIL $$expect', got:"; echo "$$failed"; exit 1; \
+	    fi; \
+	    echo "$$name: failed as expected ($$expect)"; \
+	done
+
+# ------------------------------------------------------------------------------
+# CI
+# ------------------------------------------------------------------------------
+
+ci-flow: synth floorplan pdn place
+	$(MAKE) --no-print-directory ci-checks
+	$(MAKE) --no-print-directory early
+	$(MAKE) --no-print-directory check-floorplan
+	$(MAKE) --no-print-directory check-floorplan-cases
+
+# ------------------------------------------------------------------------------
+# Model, unit tests and function checks
+# ------------------------------------------------------------------------------
+
+SIGNOFF_OUT       ?= build/signoff
+UNIT_TESTS        := $(sort $(wildcard tests/unit/*/run.sh))
+
+.PHONY: model vectors model-test unit-test bench function ci
+
+model:
+	$(PYTHON) model/generate_schedule.py
+
+vectors:
+	$(PYTHON) model/make_vectors.py --seed 7
+
+model-test:
+	$(PYTHON) -m pytest -q tests/model
+
+unit-test:
+	@set -e; for test in $(UNIT_TESTS); do echo "== $$test"; bash $$test; done
+
+bench:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench -j $(NUM_CORES) --out $(SIGNOFF_OUT)/bench
+
+function:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j 6 --out $(SIGNOFF_OUT)/function
+
+# The function checks and the flow run side by side (6 and 8 threads).
+ci: model-test unit-test
+	$(MAKE) --no-print-directory -j2 --output-sync=target function ci-flow
