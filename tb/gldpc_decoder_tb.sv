@@ -1782,6 +1782,20 @@ module gldpc_decoder_tb;
     pulse_core_reset(reset_min_ns);
     wait_core_cycles(40);
     reg_expect(ADDR_LIMIT, 32'(limit), "LIMIT after the test-mode reset");
+
+    say("test mode: a cfg reset pin acts without the synchronizer");
+    move_off_edges();
+    test_mode = 1'b1;
+    wait_core_cycles(4);
+    move_off_edges();
+    assert_cfg_reset();
+    #(reset_min_ns);
+    cfg_rst_n = 1'b1;
+    wait_core_cycles(4);
+    move_off_edges();
+    test_mode = 1'b0;
+    wait_core_cycles(40);
+    reg_expect(ADDR_LIMIT, 32'(DEFAULT_LIMIT), "LIMIT after a test-mode cfg reset");
   endtask
 
   // =========================================================================
