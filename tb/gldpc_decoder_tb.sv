@@ -1791,7 +1791,9 @@ module gldpc_decoder_tb;
     assert_cfg_reset();
     #(reset_min_ns);
     cfg_rst_n = 1'b1;
-    wait_core_cycles(4);
+    // The synchronizer must have forgotten the pulse before test mode ends,
+    // or the release would reset the cfg side through it.
+    wait_core_cycles(40);
     move_off_edges();
     test_mode = 1'b0;
     wait_core_cycles(40);
