@@ -432,6 +432,12 @@ the scheduler a cycle ahead, by the domain's reset and by ``test_mode``. With
 each SRAM clocked only when accessed, an idle decoder clocks only the input
 path, scheduler, register block and crossings.
 
+Below the root gates, each half-stage of the router's delay line and each
+wide register of the check-state interface has a clock gate of its own,
+enabled from a register, in place of a load-enable multiplexer on every
+flop. The SRAM wrappers gate their request, macro and read registers in the
+same way.
+
 7 Clocks, resets and modes
 ==========================
 
