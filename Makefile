@@ -64,7 +64,7 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $@) changed"; fi
 endef
 
-.PHONY: all synth floorplan pdn global-place place timing early ci-flow ci-checks check-floorplan check-floorplan-cases FORCE
+.PHONY: all synth floorplan pdn global-place place timing image early ci-flow ci-checks check-floorplan check-floorplan-cases FORCE
 
 all: place
 
@@ -210,3 +210,13 @@ function:
 # The function checks and the flow run side by side (6 and 8 threads).
 ci: model-test unit-test
 	$(MAKE) --no-print-directory -j2 --output-sync=target function ci-flow
+
+# ------------------------------------------------------------------------------
+# Layout picture
+# ------------------------------------------------------------------------------
+
+runs/place.png: $(PLACE_ODB) flow/image.tcl flow/image.py
+	INPUT_ODB=$(PLACE_ODB) BOXES=$(BUILD)/place_boxes.txt $(OPENROAD) -no_init -no_splash -exit flow/image.tcl
+	klayout -zz -r flow/image.py -rd boxes=$(BUILD)/place_boxes.txt -rd png=$@
+
+image: runs/place.png

@@ -81,9 +81,11 @@ set_output_delay {*}$cfg_outside  -min 0 -add_delay [get_ports {scan_out[*]}]
 # Resets
 set_input_delay {*}$core_outside 0 [get_ports core_rst_n]
 set_input_delay {*}$cfg_outside  0 [get_ports cfg_rst_n]
+set core_period [get_property [get_clocks core_clk] period]
+
 # Both resets are asynchronous and enter two-flop synchronizers: the wire to the
-# first stage (and to the test bypass) is bounded to one core period.
-set_max_delay 833 -ignore_clock_latency -from [get_ports {core_rst_n cfg_rst_n}]
+# first stage (and through the test bypass) is bounded to one core period.
+set_max_delay $core_period -ignore_clock_latency -from [get_ports {core_rst_n cfg_rst_n}]
 # An asynchronous reset edge has no hold relation to either clock.
 set_false_path -hold -from [get_ports {core_rst_n cfg_rst_n}]
 
@@ -92,10 +94,10 @@ set_false_path -hold -from [get_ports {core_rst_n cfg_rst_n}]
 # and response words are held. Each path from cfg_clk to core_clk is bounded to
 # one core period, less than the synchronizer latency, so a word settles before
 # its strobe is seen.
-set_max_delay 833 -ignore_clock_latency -from [get_clocks cfg_clk] -to [get_clocks core_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks cfg_clk] -to [get_clocks core_clk]
 # The same bound back from core_clk to cfg_clk (acknowledge, response word and
 # the synchronized core reset).
-set_max_delay 833 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks cfg_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks cfg_clk]
 # Held words and synchronized strobes do not change near the capture edge, so
 # the crossing has no hold check.
 set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks core_clk]

@@ -41,6 +41,19 @@ foreach inst [$block getInsts] {
 }
 if {![llength $macros]} { fail "no macros found" }
 
+# Threshold flavours: SLVT on at most 35 % of the cells
+set cells 0
+set slvt 0
+foreach inst [$block getInsts] {
+    if {[regexp {_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] -> flavour]} {
+        incr cells
+        if {$flavour eq "SL"} { incr slvt }
+    }
+}
+set slvt_share [expr {$cells ? 100.0 * $slvt / $cells : 100.0}]
+puts [format "check_layout: SLVT on %d of %d cells (%.1f%%)" $slvt $cells $slvt_share]
+if {$slvt_share > 35.0} { fail [format "SLVT on %.1f%% of the cells" $slvt_share] }
+
 # Supplies
 foreach net {VDD VSS} {
     if {[catch {check_power_grid -net $net} message]} { fail "check_power_grid $net: $message" }

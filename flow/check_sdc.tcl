@@ -9,10 +9,12 @@ set mode $::env(MODE)
 set failures 0
 
 # Names that match nothing
-tee -variable sdc_log { read_sdc [file join [file dirname [info script]] .. constraints $mode.sdc] }
+set sdc [file join [file dirname [info script]] .. constraints $mode.sdc]
+tee -variable sdc_log "read_sdc $sdc"
 foreach line [split $sdc_log \n] {
     if {[regexp {STA-[0-9]+\].*not found} $line]} { puts "FAIL $mode sdc: $line"; incr failures }
 }
+release_held_clock_gates
 
 # Unconstrained endpoints, unclocked registers, loops
 set_parasitics

@@ -36,3 +36,21 @@ proc set_parasitics {} {
 proc set_flow_dont_use {} {
     foreach pattern $::env(DONT_USE_CELLS) { set_dont_use [get_lib_cells $pattern] }
 }
+
+# OpenSTA passes no rising edge through an ICG whose SE is held at 1 (test_mode
+# in shift), which leaves the gated registers untimed; sign-off times them.
+# The flow's own sessions release those SE pins to 0, where the gate passes the
+# clock all the same because its enable is not constant.
+proc release_held_clock_gates {} {
+    suppress_message STA 1521
+    set released 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match ICG* [[$inst getMaster] getName]]} continue
+        set pin [get_pins [$inst getName]/SE]
+        if {[sta::pin_sim_logic_value $pin] eq "1"} {
+            set_case_analysis 0 $pin
+            incr released
+        }
+    }
+    if {$released} { puts "released $released clock gates held open by test_mode" }
+}

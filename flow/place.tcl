@@ -124,17 +124,22 @@ proc fence_buffers {} {
     }
 }
 
+# repair_design passes over nets held constant by case analysis, and the scan
+# enable and test mode nets reach every flop and clock gate: free both while it
+# runs.
+unset_case_analysis [get_ports {scan_enable test_mode}]
 estimate_parasitics -placement
 repair_design
+set_case_analysis 0 [get_ports {scan_enable test_mode}]
 fence_buffers
 # Long-wire buffers can land over the macro row, up to 60 um from a legal row.
 detailed_placement -max_displacement {100 100}
 
 # Timing repair on legal positions, then legalization of its changes
 estimate_parasitics -placement
-repair_timing -setup -setup_margin 10 -skip_pin_swap
+repair_timing -setup -setup_margin 10 -skip_pin_swap -repair_tns 20
 fence_buffers
-detailed_placement
+detailed_placement -max_displacement {100 100}
 optimize_mirroring
 check_placement -verbose
 

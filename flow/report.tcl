@@ -7,6 +7,7 @@ read_views 0
 read_db $::env(INPUT_ODB)
 set mode $::env(MODE)
 read_sdc [file join [file dirname [info script]] .. constraints $mode.sdc]
+release_held_clock_gates
 set_parasitics
 estimate_parasitics -placement
 
@@ -53,18 +54,24 @@ foreach side {max min} {
 # Worst setup paths
 puts $out ""
 puts $out [format "%-8s %-14s %-14s %6s  %s" "slack" "start unit" "end unit" levels "start -> end"]
+puts $out "# levels: cells between the launching and the capturing pin, buffers included"
 foreach end [find_timing_paths -path_delay max -group_path_count 20 -endpoint_path_count 1 -unique_paths_to_endpoint -sort_by_slack] {
-    set path [$end path]
-    set pins [$path pins]
-    set cells {}
-    foreach pin $pins {
-        set inst [get_cells -of_objects $pin]
-        if {[lsearch -exact $cells $inst] < 0} { lappend cells $inst }
+    # Pins come endpoint first, from the clock source; the data path starts at
+    # the last register clock pin, or at the input port.
+    set pins [lreverse [[$end path] pins]]
+    set start 0
+    for {set index 0} {$index < [llength $pins]} {incr index} {
+        if {[get_property [lindex $pins $index] is_register_clock]} { set start $index }
     }
-    set first [lindex $pins 0]
-    set last [lindex $pins end]
+    set data [lrange $pins $start end]
+    set stages 0
+    foreach pin [lrange $data 1 end-1] {
+        if {[get_property $pin direction] eq "output"} { incr stages }
+    }
+    set first [lindex $data 0]
+    set last [lindex $data end]
     puts $out [format "%-8.1f %-14s %-14s %6d  %s -> %s" [expr {[$end slack] * 1e12}] [unit_of $first] [unit_of $last] \
-        [expr {max(0, [llength $cells] - 2)}] [get_full_name $first] [get_full_name $last]]
+        [expr {max(0, $stages - 1)}] [get_full_name $first] [get_full_name $last]]
 }
 close $out
 

@@ -73,7 +73,24 @@ bound that net to one core_clk period. Either the reset is held by case
 analysis in ``shift`` or the bound follows the 10 ns shift period; neither
 was changed in this run.
 
-4 Not run
+4 Second placement (place-2)
+============================
+
+The placement stage was then given ``repair_timing -repair_tns 20`` after the
+first legalization, a second legalization with the same 100 um displacement
+bound (without it the clean-checkout run stopped with ``DPL-0036`` on two
+rebuffer cells), and free scan and test nets during ``repair_design``. Its
+log ends with::
+
+    Design area 22285 um^2 57% utilization.
+    worst slack max -48.19
+    tns max -1633.86
+
+That is 6 ps short of the -42 ps bar. The placement script was edited once
+more after that run (its report lines only), and the check scripts passed on
+that database. Both modes were not timed again with ``make timing``.
+
+5 Not run
 =========
 
 Fast-corner timing, the clock tree, scan stitching, routing and everything

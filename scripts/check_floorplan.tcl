@@ -173,41 +173,52 @@ proc check_keepouts {label block} {
 }
 
 proc check_fences {label block} {
-    global fences channel halo
+    global fences channel
     set problems {}
+    set bank_region {}
+    set boxes {}
+    set members {}
     foreach {region_name banks} $fences {
         set region [$block findRegion $region_name]
         if {$region eq "NULL"} { lappend problems "no region $region_name"; continue }
         if {[$region getRegionType] ne "EXCLUSIVE"} { lappend problems "$region_name is [$region getRegionType]" }
         set box [lindex [$region getBoundaries] 0]
-        set width [um $block [expr {[$box xMax] - [$box xMin]}]]
         set west [[$block findInst [lindex $banks 0].u_macro] getBBox]
         set east [[$block findInst [lindex $banks 1].u_macro] getBBox]
         set gap [um $block [expr {[$east xMin] - [$west xMax]}]]
         if {abs($gap - $channel) > 0.06} { lappend problems "[lindex $banks 0] and [lindex $banks 1] stand [format %.2f $gap] um apart" }
         if {[$box xMin] < [$west xMax] || [$box xMax] > [$east xMin]} { lappend problems "$region_name reaches over a bank" }
-        set members {}
-        foreach group [$region getGroups] { foreach inst [$group getInsts] { dict set members [$inst getName] 1 } }
-        foreach inst [$block getInsts] {
-            set name [$inst getName]
-            set wrapper [expr {[string match "[lindex $banks 0].*" $name] || [string match "[lindex $banks 1].*" $name]}]
-            if {[[$inst getMaster] isBlock]} continue
-            if {$wrapper && ![dict exists $members $name]} { lappend problems "$name is not in $region_name" }
-            if {[dict exists $members $name] && !$wrapper && ![regexp {^(scan_tie_|placebuffer|rebuffer|split|wire|max_cap|max_length|input|output)} $name]} {
-                lappend problems "$name does not belong to $region_name"
-            }
-            # Placed cells keep to their side of the fence.
-            if {[$inst isPlaced] && [$inst getPlacementStatus] ne "FIRM"} {
-                set cell [$inst getBBox]
-                set inside [expr {[$cell xMin] >= [$box xMin] && [$cell xMax] <= [$box xMax] && [$cell yMin] >= [$box yMin] && [$cell yMax] <= [$box yMax]}]
-                set overlapping [expr {[$cell xMax] > [$box xMin] && [$cell xMin] < [$box xMax] && [$cell yMax] > [$box yMin] && [$cell yMin] < [$box yMax]}]
-                if {[dict exists $members $name] && !$inside} { lappend problems "$name lies outside $region_name" }
-                if {![dict exists $members $name] && $overlapping && ![[$inst getMaster] isEndCap] && [[$inst getMaster] getType] ne "CORE_WELLTAP"} {
-                    lappend problems "$name lies inside $region_name"
-                }
-            }
+        foreach bank $banks { dict set bank_region $bank $region_name }
+        dict set boxes $region_name [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        set count 0
+        foreach group [$region getGroups] {
+            foreach inst [$group getInsts] { dict set members [$inst getName] $region_name; incr count }
         }
-        if {![dict size $members]} { lappend problems "$region_name is empty" }
+        if {!$count} { lappend problems "$region_name is empty" }
+    }
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock]} continue
+        set name [$inst getName]
+        set wrapper_region ""
+        if {[regexp {^(u_(post|state)_bank_[0-9])\.} $name -> bank] && [dict exists $bank_region $bank]} {
+            set wrapper_region [dict get $bank_region $bank]
+        }
+        set region [expr {[dict exists $members $name] ? [dict get $members $name] : ""}]
+        if {$wrapper_region ne "" && $region ne $wrapper_region} { lappend problems "$name is not in $wrapper_region" }
+        # Repair buffers and scan ties may join a fence; no other cell may.
+        if {$region ne "" && $wrapper_region eq "" && ![regexp {^(BUF|INV|HB|TIE)} [$master getName]]} {
+            lappend problems "$name ([$master getName]) does not belong to $region"
+        }
+        if {![$inst isPlaced] || [$master getType] eq "CORE_WELLTAP" || [$master isEndCap]} continue
+        set cell [$inst getBBox]
+        dict for {fence bounds} $boxes {
+            lassign $bounds x0 y0 x1 y1
+            set inside [expr {[$cell xMin] >= $x0 && [$cell xMax] <= $x1 && [$cell yMin] >= $y0 && [$cell yMax] <= $y1}]
+            set overlapping [expr {[$cell xMax] > $x0 && [$cell xMin] < $x1 && [$cell yMax] > $y0 && [$cell yMin] < $y1}]
+            if {$region eq $fence && !$inside} { lappend problems "$name lies outside $fence" }
+            if {$region ne $fence && $overlapping} { lappend problems "$name lies inside $fence" }
+        }
     }
     result "$label channels" $problems
 }
@@ -244,20 +255,24 @@ check_fences placed $placed
 set scan_enable_net [[$placed findBTerm scan_enable] getNet]
 set problems {}
 set flops 0
+set enable_nets {}
 foreach inst [$placed getInsts] {
     set master [[$inst getMaster] getName]
     if {![regexp {^(DFF|SDF|DHL|DLL)} $master]} continue
     incr flops
     if {![regexp {^SDF} $master]} { lappend problems "[$inst getName] is a $master"; continue }
     set net [[$inst findITerm SE] getNet]
-    set hops 0
-    while {$net ne "NULL" && $net ne $scan_enable_net && [incr hops] < 20} {
-        set driver ""
-        foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver $iterm } }
-        if {$driver eq "" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} { set net NULL; break }
-        set net [[[$driver getInst] findITerm A] getNet]
+    set start $net
+    if {![dict exists $enable_nets $start]} {
+        set hops 0
+        while {$net ne "NULL" && $net ne $scan_enable_net && [incr hops] < 20} {
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} { set net NULL; break }
+            set net [[[$driver getInst] findITerm A] getNet]
+        }
+        dict set enable_nets $start [expr {$net eq $scan_enable_net}]
     }
-    if {$net ne $scan_enable_net} { lappend problems "[$inst getName]/SE does not come from scan_enable" }
+    if {![dict get $enable_nets $start]} { lappend problems "[$inst getName]/SE does not come from scan_enable" }
     set si [[$inst findITerm SI] getNet]
     if {$si eq "NULL" || [llength [$si getITerms]] < 2} { lappend problems "[$inst getName]/SI is not driven" }
 }

@@ -26,7 +26,7 @@ described in `runs/`.
 | Placed cells | about 52,000 | 81,720 (with taps), 80,860 synthesized | `place-1` |
 | Macro area | at least 9,899 um2 | 9,899.5 um2 | `place-1` |
 | Core, 1.5:1 at 53% utilization | 53% at the floorplan | 243.2 x 162.0 um, 53.0% at the floorplan, 57% placed | `place-1` |
-| core_clk setup at SS, placed (func) | WNS no worse than -42 ps | -279 ps (TNS -40.4 ns, 341 endpoints) | `place-1` |
+| core_clk setup at SS, placed (func) | WNS no worse than -42 ps | -48.2 ps (TNS -1.63 ns) after timing repair; -279 ps before it | `place-2`, `place-1` |
 | cfg_clk setup at SS, placed (func) | met | +1,352 ps | `place-1` |
 | Hold at SS, placed | met | +12.2 ps (FF not run yet) | `place-1` |
 | SLVT share | at most 35% of cells | 9.9% of synthesized cells | `place-1` synthesis |
@@ -54,12 +54,14 @@ Closed so far:
 
 Open:
 
-* Placed core_clk timing misses by 279 ps. The worst paths run from the
-  posterior banks' read registers in the macro channels across the router's
-  window cut into its cut FIFO (16 levels, about 300 ps of them wire and
-  buffers). A landing register in the router ahead of the cut is the fix.
-* The shift-mode SDC bounds the test-mode reset bypass to 833 ps, which the
-  reset net (every flop of a domain) misses by 1.3 ns.
+* Placed core_clk timing misses the -42 ps bar by 6 ps after timing repair
+  (-48.2 ps, `place-2`). The worst paths run from the posterior banks' read
+  registers in the macro channels across the router's window cut into its
+  cut FIFO (16 levels, about 300 ps of them wire and buffers). A landing
+  register in the router ahead of the cut is the fix.
+* In `place-1` the shift-mode SDC bounded the test-mode reset bypass to
+  833 ps, which the reset net missed by 1.3 ns; the bound now follows the
+  mode's core_clk period, and shift timing has not been reported again.
 * The cell count, 80,860 at synthesis, is well over the plan's 52,000. The
   lanes are about 38,500 of it; router, check state and scheduler about
   27,000. Two lanes would come nearer the estimate (`runs/first_synthesis.rst`)
