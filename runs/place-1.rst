@@ -87,8 +87,15 @@ log ends with::
     tns max -1633.86
 
 That is 6 ps short of the -42 ps bar. The placement script was edited once
-more after that run (its report lines only), and the check scripts passed on
-that database. Both modes were not timed again with ``make timing``.
+more after that run, and the check scripts passed on that database. The
+committed script, run again on the global placement of a clean checkout,
+ended with::
+
+    Design area 22380 um^2 57% utilization.
+    worst slack max -48.19
+    tns max -2042.61
+
+Both modes were not timed again with ``make timing``.
 
 5 Not run
 =========

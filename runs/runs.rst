@@ -18,6 +18,7 @@ Run              Date        Stage        WNS (ps)    TNS (ns)     Hold (ps)  Ov
 synth-trial      2026-12-24  synthesis    -           -            -          -         -           21,910 (95,459 cells)
 place-1          2026-12-24  placement    -279.1      -40.4        +12.2      -         -           22,307 placed, 57%
 place-2          2026-12-24  placement    -48.2       -1.63        -          -         -           22,285 placed, 57%
+place-2 rerun    2026-12-24  placement    -48.2       -2.04        -          -         -           22,380 placed, 57%
 ===============  ==========  ===========  ==========  ===========  =========  ========  ==========  ==================
 
 Records: ``first_synthesis.rst`` (synth-trial) and ``place-1.rst`` (place-1 and place-2).
