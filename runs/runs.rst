@@ -18,7 +18,11 @@ Run              Date        Stage        WNS (ps)    TNS (ns)     Hold (ps)  Ov
 synth-trial      2026-12-24  synthesis    -           -            -          -         -           21,910 (95,459 cells)
 place-1          2026-12-24  placement    -279.1      -40.4        +12.2      -         -           22,307 placed, 57%
 place-2          2026-12-24  placement    -48.2       -1.63        -          -         -           22,285 placed, 57%
-place-2 rerun    2026-12-24  placement    -48.2       -2.04        -          -         -           22,380 placed, 57%
+place-2 rerun    2026-12-24  placement    -48.2       -2.04        +12.2      0.099     -           22,380 placed, 57%
+abc-area         2026-12-24  placement    -80.9       -2.69        -          0.100     -           22,412 placed, 57%
+density-0.70     2026-12-24  placement    -113.1      -2.82        -          0.100     -           22,348 placed, 57%
 ===============  ==========  ===========  ==========  ===========  =========  ========  ==========  ==================
 
-Records: ``first_synthesis.rst`` (synth-trial) and ``place-1.rst`` (place-1 and place-2).
+Records: ``first_synthesis.rst`` (synth-trial), ``place-1.rst`` (place-1 and place-2),
+``place-fences.rst`` (the placement method) and ``place-settings.rst`` (abc-area,
+density-0.70).
