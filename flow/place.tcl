@@ -8,6 +8,10 @@ read_db $::env(INPUT_ODB)
 read_sdc [file join [file dirname [info script]] .. constraints func.sdc]
 set_parasitics
 set_flow_dont_use
+# Synthesis keeps scan flops out (DONT_USE_CELLS); from here on every flop is
+# one, and repair may size it. A read register that drives a long wire from
+# its macro channel gains about 60 ps from x1 to x4.
+unset_dont_use [get_lib_cells {SDFHx2_* SDFHx3_* SDFHx4_*}]
 
 set block [ord::get_db_block]
 set db [ord::get_db]

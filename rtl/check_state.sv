@@ -337,11 +337,13 @@ module check_state
   // ==========================================================================
   // Old check values (P1 to LI)
   // ==========================================================================
-  logic       p1_valid;
-  logic       p1_hamming;
-  logic       p1_first_iteration;
-  logic [5:0] p1_slot;
-  place_t     p1_place;
+  logic                 p1_valid;
+  logic                 p1_hamming;
+  logic                 p1_first_iteration;
+  logic [5:0]           p1_slot;
+  logic [CIRCULANT-1:0] p1_slot_onehot;
+  logic [31:0]          p1_chunk_onehot;
+  place_t               p1_place;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -356,6 +358,11 @@ module check_state
       p1_hamming         <= entry_hamming;
       p1_first_iteration <= entry_first_iteration;
       p1_slot            <= entry_slot;
+      // One-hot copies of the slot select the sign bit and the Hamming chunk
+      // by AND-OR: each bit loads four lanes, where the binary slot drove a
+      // 64-way mux in every lane.
+      p1_slot_onehot     <= CIRCULANT'(1) << entry_slot;
+      p1_chunk_onehot    <= 32'(1) << 5'(entry_slot * 6'd5);
       p1_place           <= group_place(entry_layer, entry_group);
     end
   end
@@ -363,12 +370,15 @@ module check_state
   logic [LANES-1:0][CHECK_BITS-1:0] old_value;
 
   always_comb begin
-    logic [6:0]                  offset;
     logic [2*BANK_WORD_BITS-1:0] window;
     logic [19:0]                 chunk;
-    offset = 7'(p1_slot) * 7'd20;
     window = {current[1], current[0]};
-    chunk  = 20'(window >> offset);
+    chunk  = '0;
+    // The chunk of slot s starts at bit 20s mod 128 of the window, a multiple
+    // of four.
+    for (int k = 0; k < 32; k++) begin
+      chunk = chunk | (window[4*k +: 20] & {20{p1_chunk_onehot[k]}});
+    end
     for (int lane = 0; lane < LANES; lane++) begin
       logic [4:0] low;
       logic [4:0] high;
@@ -380,7 +390,7 @@ module check_state
       high      = current[lane][9:5];
       index     = current[lane][15:10];
       parity    = current[lane][16];
-      sign      = parity ^ current[lane][17 + p1_slot];
+      sign      = parity ^ (|(current[lane][17 +: CIRCULANT] & p1_slot_onehot));
       magnitude = (p1_slot == index) ? high : low;
       if (~p1_valid | p1_first_iteration) begin
         old_value[lane] = '0;

@@ -118,20 +118,49 @@ module corr_output
   end
 
   // ==========================================================================
-  // Output register
+  // Output register and skid register
   // ==========================================================================
+  // corr_ready arrives late in the cycle, so it reaches only the output
+  // register's enable and the skid register. A beat is loaded whenever the
+  // skid register is empty; when the output register is full and not taken,
+  // the beat waits in the skid register, and no beat is loaded until it has
+  // moved on. Full rate needs no wait: with corr_ready high the skid register
+  // stays empty.
+
+  typedef struct packed {
+    logic        first;
+    logic        last;
+    logic [31:0] data;
+  } beat_t;
 
   logic       valid_q;
+  logic       skid_valid;
+  beat_t      out_q;
+  beat_t      skid_q;
+  beat_t      next_beat;
   logic [8:0] out_beat;
   logic       available;
   logic       load;
   logic       taken;
+  logic       out_open;
 
   assign available = active && (out_beat != 9'(OUTPUT_BEATS))
                   && ((out_beat < 9'd2) || (fifo_count != 4'd0));
-  assign taken     = valid_q && corr_ready;
-  assign load      = available && (!valid_q || corr_ready);
+  assign load      = available && !skid_valid;
   assign pop       = load && (out_beat >= 9'd2);
+  assign taken     = valid_q && corr_ready;
+  assign out_open  = !valid_q || corr_ready;
+
+  // Beat 0 carries tag, iterations and converged flag, beat 1 the cycle count
+  always_comb begin
+    next_beat.first = (out_beat == 9'd0);
+    next_beat.last  = (out_beat == 9'(OUTPUT_BEATS - 1));
+    case (out_beat)
+      9'd0:    next_beat.data = {15'd0, result_converged, 2'd0, result_iterations, result_tag};
+      9'd1:    next_beat.data = result_cycles;
+      default: next_beat.data = fifo_data[read_pointer];
+    endcase
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -140,9 +169,10 @@ module corr_output
       read_beat   <= 9'd0;
       out_beat    <= 9'd0;
       valid_q     <= 1'b0;
+      skid_valid  <= 1'b0;
       out_done    <= 1'b0;
     end else begin
-      out_done <= taken && corr_last;
+      out_done <= taken && out_q.last;
       if (out_start) begin
         active      <= 1'b1;
         output_busy <= 1'b1;
@@ -155,32 +185,51 @@ module corr_output
         if (load) begin
           out_beat <= out_beat + 9'd1;
         end
-        if (taken && corr_last) begin
+        if (taken && out_q.last) begin
           active      <= 1'b0;
           output_busy <= 1'b0;
         end
       end
-      if (load) begin
-        valid_q <= 1'b1;
-      end else if (taken) begin
-        valid_q <= 1'b0;
+      if (out_open) begin
+        valid_q <= skid_valid || load;
+      end
+      if (skid_valid) begin
+        skid_valid <= !out_open;
+      end else begin
+        skid_valid <= load && !out_open;
       end
     end
   end
 
-  // Beat 0 carries tag, iterations and converged flag, beat 1 the cycle count
+  // The frame marks are reset, so no control output is unknown after a reset
+  // (Design Review Findings, R7); the data word is not.
   always_ff @(posedge clk) begin
-    if (load) begin
-      corr_first <= (out_beat == 9'd0);
-      corr_last  <= (out_beat == 9'(OUTPUT_BEATS - 1));
-      case (out_beat)
-        9'd0:    corr_data <= {15'd0, result_converged, 2'd0, result_iterations, result_tag};
-        9'd1:    corr_data <= result_cycles;
-        default: corr_data <= fifo_data[read_pointer];
-      endcase
+    if (rst) begin
+      out_q.first <= 1'b0;
+      out_q.last  <= 1'b0;
+    end else if (out_open) begin
+      out_q.first <= skid_valid ? skid_q.first : next_beat.first;
+      out_q.last  <= skid_valid ? skid_q.last : next_beat.last;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (out_open) begin
+      out_q.data <= skid_valid ? skid_q.data : next_beat.data;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (load && !out_open) begin
+      skid_q <= next_beat;
     end
   end
 
   assign corr_valid = valid_q && !rst;
+  assign corr_first = out_q.first;
+  assign corr_last  = out_q.last;
+  assign corr_data  = out_q.data;
+
+  assert property (@(posedge clk) disable iff (rst) !(skid_valid && load));
 
 endmodule

@@ -264,15 +264,24 @@ foreach inst [$placed getInsts] {
     set net [[$inst findITerm SE] getNet]
     set start $net
     if {![dict exists $enable_nets $start]} {
+        # Repair strings long-wire buffers one after another, so the walk
+        # allows many; a walk that runs out says so rather than passing.
         set hops 0
-        while {$net ne "NULL" && $net ne $scan_enable_net && [incr hops] < 20} {
+        while {$net ne "NULL" && $net ne $scan_enable_net && [incr hops] <= 1000} {
             set driver [$net getFirstOutput]
             if {$driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} { set net NULL; break }
             set net [[[$driver getInst] findITerm A] getNet]
         }
-        dict set enable_nets $start [expr {$net eq $scan_enable_net}]
+        if {$net eq $scan_enable_net} {
+            dict set enable_nets $start ok
+        } elseif {$hops > 1000} {
+            dict set enable_nets $start "is more than 1000 buffers from scan_enable"
+        } else {
+            dict set enable_nets $start "does not come from scan_enable"
+        }
     }
-    if {![dict get $enable_nets $start]} { lappend problems "[$inst getName]/SE does not come from scan_enable" }
+    set verdict [dict get $enable_nets $start]
+    if {$verdict ne "ok"} { lappend problems "[$inst getName]/SE $verdict" }
     set si [[$inst findITerm SI] getNet]
     if {$si eq "NULL" || [llength [$si getITerms]] < 2} { lappend problems "[$inst getName]/SI is not driven" }
 }
