@@ -64,7 +64,7 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $@) changed"; fi
 endef
 
-.PHONY: all synth floorplan pdn global-place place timing image early ci-flow ci-checks check-floorplan check-floorplan-cases FORCE
+.PHONY: all synth floorplan pdn global-place place timing image early ci-flow ci-checks check-floorplan check-floorplan-cases check-timing check-timing-cases FORCE
 
 all: place
 
@@ -146,6 +146,25 @@ early: $(PLACE_ODB)
 check-floorplan: $(FLOORPLAN_ODB) $(PLACE_ODB)
 	FLOORPLAN_ODB=$(FLOORPLAN_ODB) PLACED_ODB=$(PLACE_ODB) $(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl
 
+check-timing: $(PLACE_ODB)
+	INPUT_ODB=$(PLACE_ODB) SDC=constraints/func.sdc $(OPENROAD_RUN) scripts/check_placed_timing.tcl 2>&1 | tee $(LOGS)/check_timing.log
+
+# Each case is a constraint file under which the placed design must fail.
+TIMING_CASES = $(wildcard tests/cases/timing/*.sdc)
+
+check-timing-cases: $(PLACE_ODB)
+	@mkdir -p $(BUILD)/cases
+	@for case in $(TIMING_CASES); do \
+	    name=$$(basename $$case .sdc); \
+	    expect=$$(sed -n 's/^# expect: //p' $$case); \
+	    test -n "$$expect" || { echo "$$case names no expected failure"; exit 1; }; \
+	    if INPUT_ODB=$(PLACE_ODB) SDC=$$case $(OPENROAD_RUN) scripts/check_placed_timing.tcl > $(BUILD)/cases/$$name.log 2>&1; then \
+	        echo "$$name: check_placed_timing passed a bad input"; exit 1; \
+	    fi; \
+	    grep -q "^$$expect " $(BUILD)/cases/$$name.log || { echo "$$name: expected '$$expect', got:"; tail -5 $(BUILD)/cases/$$name.log; exit 1; }; \
+	    echo "$$name: failed as expected ($$expect)"; \
+	done
+
 # Each case plants one fault in a copy of the floorplan; the check must fail
 # on exactly the item the case names in its "expect:" line.
 FLOORPLAN_CASES = $(filter-out %/plant.tcl,$(wildcard tests/cases/floorplan/*.tcl))
@@ -179,6 +198,8 @@ ci-flow: synth floorplan pdn place
 	$(MAKE) --no-print-directory early
 	$(MAKE) --no-print-directory check-floorplan
 	$(MAKE) --no-print-directory check-floorplan-cases
+	$(MAKE) --no-print-directory check-timing
+	$(MAKE) --no-print-directory check-timing-cases
 
 # ------------------------------------------------------------------------------
 # Model, unit tests and function checks

@@ -21,8 +21,10 @@ place-2          2026-12-24  placement    -48.2       -1.63        -          - 
 place-2 rerun    2026-12-24  placement    -48.2       -2.04        +12.2      0.099     -           22,380 placed, 57%
 abc-area         2026-12-24  placement    -80.9       -2.69        -          0.100     -           22,412 placed, 57%
 density-0.70     2026-12-24  placement    -113.1      -2.82        -          0.100     -           22,348 placed, 57%
+exp1             2026-12-25  placement    +6.8        0            -          -         -           22,382 placed, 57%
+place-3          2026-12-25  placement    +10.9       0            +12.7      -         -           22,424 placed, 57%
 ===============  ==========  ===========  ==========  ===========  =========  ========  ==========  ==================
 
 Records: ``first_synthesis.rst`` (synth-trial), ``place-1.rst`` (place-1 and place-2),
 ``place-fences.rst`` (the placement method) and ``place-settings.rst`` (abc-area,
-density-0.70).
+density-0.70), ``place-3.rst`` (exp1, place-3).
