@@ -520,7 +520,17 @@ carried out.
 
 The core is sized at the first synthesis to 53% utilization (standard cells
 and macros over the core) at 1.5:1, width to height. The plan estimate is
-about 8,000 um2 of cells and 9,899 um2 of macros, about 225 x 150 um.
+about 8,000 um2 of cells and 9,899 um2 of macros, about 225 x 150 um. The
+synthesized design of run place-3 has about 10,800 um2 of cells, which gives a
+core of 243.2 x 162.0 um.
+
+The decoder has four lanes. The size rule of the plan (the lane count that
+comes nearest 52,000 placed cells) would choose two, at about 76,000 cells,
+but two lanes halve the throughput that the requirements state for four (9,216
+cycles an iteration) and still leave the block 46% over the estimate, because
+the logic outside the lanes is about three times its estimate. The four-lane
+block has about 87,000 placed cells in run place-3, within the ceiling of
+twice the estimate.
 
 8.2 Macro row
 -------------
