@@ -193,6 +193,39 @@ def chase_set(maker):
     raise RuntimeError("no chase codeword decodes")
 
 
+def slot_zero_bits(code):
+    index = model.code_index(code)
+    return sorted({int(index[layer][row][0])
+                   for layer in model.HAMMING_LAYERS for row in range(model.CIRCULANT)})
+
+
+def slot_zero_set(maker):
+    # Slot 0 of every Hamming row gets the weakest LLR of a random sign, so it
+    # is among the row's test slots, and flipping it alone leaves the syndrome
+    # at zero. The decodes stop after one iteration, which leaves the check
+    # values of that iteration visible in the hard decisions.
+    vectors = VectorSet("slot_zero", 1)
+    table = 0
+    entries = model.unpack_table(maker.words[table])
+    weakest = {sign: min((e for e in range(8) if entries[e] != 0 and (entries[e] > 0) == sign),
+                         key=lambda e: abs(entries[e]))
+               for sign in (True, False)}
+    setting = maker.settings[table]
+    noise = channel.FlashSetting(0.45, setting.delta, setting.flip)
+    weak = slot_zero_bits(maker.code)
+    for tag in (0xD1, 0xD2, 0xD3):
+        bits = maker.encoder.encode(maker.rng)
+        reads = channel.flash_reads(bits, noise, maker.rng)
+        right = maker.rng.random(len(weak)) < 0.5
+        for bit, keep in zip(weak, right):
+            pattern = weakest[bool(bits[bit] == 0) == bool(keep)]
+            for r in range(3):
+                reads[r][bit] = (pattern >> r) & 1
+        result = maker.decode(reads, table, vectors.limit)
+        vectors.codewords.append(Codeword(tag, table, reads, bits, result))
+    return vectors
+
+
 # ----------------------------------------------------------------------------
 # Files
 # ----------------------------------------------------------------------------
@@ -237,7 +270,7 @@ def describe(vectors):
 def build_sets(seed, code):
     maker = Maker(seed, code)
     sets = [single_set(maker), workload_set(maker), limit_set(maker),
-            chase_set(maker), noisy_set(maker), resume_set(maker)]
+            chase_set(maker), noisy_set(maker), resume_set(maker), slot_zero_set(maker)]
     return maker, sets
 
 

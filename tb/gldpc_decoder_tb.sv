@@ -621,11 +621,25 @@ module gldpc_decoder_tb;
   logic [33:0] corr_waiting_beat;
   int          corr_waiting_reset;
 
+  int          core_run_cycles;
+  bit          marks_cleared;
+
   always @(posedge core_clk) core_reset_cycles = core_rst_n ? 0 : core_reset_cycles + 1;
+  always @(posedge core_clk) core_run_cycles = core_rst_n ? core_run_cycles + 1 : 0;
 
   // Beats and handshakes are sampled on the falling edge, where they are
   // stable for the rising edge that transfers them.
   always @(negedge core_clk) begin
+    // A core reset in functional mode clears the frame marks, which then hold
+    // until the next frame; no frame can start within 2000 cycles. This also
+    // judges the power-up reset, before the other monitors start.
+    if (!core_rst_n) marks_cleared = !test_mode;
+    else if (test_mode) marks_cleared = 0;
+    if (marks_cleared && core_rst_n && core_run_cycles >= 4 && core_run_cycles <= 2000 &&
+        (corr_first !== 1'b0 || corr_last !== 1'b0))
+      fail($sformatf("corr_first %0d corr_last %0d, %0d cycles after a core reset and before any frame",
+                     corr_first, corr_last, core_run_cycles));
+
     if (monitors_on) begin
       if (!core_rst_n && core_reset_cycles >= 6) begin
         if (soft_ready) fail("soft_ready high during core reset");
@@ -656,7 +670,12 @@ module gldpc_decoder_tb;
   int     reg_max_latency;
   bit     reg_done;
 
+  int          cfg_run_cycles;
+  logic [31:0] rdata_held;
+  bit          rdata_seen;
+
   always @(posedge cfg_clk) cfg_reset_cycles = cfg_rst_n ? 0 : cfg_reset_cycles + 1;
+  always @(posedge cfg_clk) cfg_run_cycles = cfg_rst_n ? cfg_run_cycles + 1 : 0;
 
   always @(negedge cfg_clk) begin
     if (monitors_on) begin
@@ -669,6 +688,14 @@ module gldpc_decoder_tb;
           fail($sformatf("reg_ack with no access waiting (reg_req %0d, address %02h)", reg_req, reg_addr));
       end
       if (cfg_reset_tolerance > 0) cfg_reset_tolerance--;
+
+      // reg_rdata changes only with reg_ack. Accesses taken while the
+      // synchronized cfg reset is still high may load it, so the first
+      // cycles after a cfg reset are not judged.
+      if (rdata_seen && cfg_run_cycles >= 3 && !reg_ack && reg_rdata !== rdata_held)
+        fail($sformatf("reg_rdata changed from %08h to %08h without reg_ack", rdata_held, reg_rdata));
+      rdata_held = reg_rdata;
+      rdata_seen = 1;
     end
   end
 
@@ -1377,6 +1404,32 @@ module gldpc_decoder_tb;
     send(tagged_job(failing));
     wait_idle("decode after the core reset");
     expect_counters(1, 1, "after the core reset");
+
+    // cfg reset that reaches the cfg side in the cycle after a table read
+    // raised its request: the core half sees the request fall while it reads
+    // the table, and the access ends without reg_ack.
+    table_write(6, random_table());
+    reg_put(ADDR_TABLE_INDEX, 32'd6);
+    @(posedge cfg_clk);
+    #(1.0);
+    fork
+      begin
+        #(0.3);
+        assert_cfg_reset();
+        #(reset_min_ns);
+        cfg_rst_n = 1'b1;
+      end
+      begin
+        reg_get(ADDR_TABLE_READ_LOW, data);
+        check(!reg_done, "table read acknowledged across the cfg reset that cut it");
+      end
+    join
+    repeat (4) @(posedge cfg_clk);
+    reg_expect(ADDR_LIMIT, 32'(DEFAULT_LIMIT), "LIMIT after the cfg reset that cut a table read");
+    reg_put(ADDR_TABLE_INDEX, 32'd6);
+    reg_expect(ADDR_TABLE_READ_LOW, {2'b0, table_value[6][29:0]}, "table read after the cut one");
+    reg_expect(ADDR_TABLE_READ_HIGH, {22'b0, table_value[6][39:30]}, "table read after the cut one");
+    wait_status(STATUS_SETTINGS, STATUS_SETTINGS, 10, "settings after the cfg reset that cut a table read");
   endtask
 
   // =========================================================================
@@ -1575,6 +1628,10 @@ module gldpc_decoder_tb;
 
   task automatic run_chase();
     vector_set_t set = vector_sets["chase"];
+    vector_set_t zero;
+    logic [39:0] edited_table;
+    int          failing = 0;
+
     say("chase set");
     power_up();
     write_file_tables();
@@ -1582,6 +1639,23 @@ module gldpc_decoder_tb;
     for (int c = 0; c < set.count; c++) send(new_job(set.first + c));
     wait_idle("chase set");
     expect_counters(set.count, 0, "after the chase set");
+
+    // Weak slot 0 in every Hamming row, stopped after one iteration. Entry 7
+    // of table 0 is stored as -16, which must decode as -15.
+    zero    = vector_sets["slot_zero"];
+    edited_table = file_tables[0];
+    say($sformatf("slot_zero set at LIMIT %0d, table 0 with entry 7 stored as -16", zero.limit));
+    check(edited_table[39:35] == 5'b10001, $sformatf("table 0 entry 7 is %05b, not -15", edited_table[39:35]));
+    edited_table[39:35] = 5'b10000;
+    table_write(0, edited_table);
+    table_expect(0, "table 0 with an entry of -16");
+    set_limit(zero.limit);
+    for (int c = 0; c < zero.count; c++) begin
+      send(new_job(zero.first + c));
+      if (!cw_converged(zero.first + c)) failing++;
+    end
+    wait_idle("slot_zero set");
+    expect_counters(set.count + zero.count, failing, "after the slot_zero set");
   endtask
 
   // =========================================================================
@@ -1844,6 +1918,11 @@ module gldpc_decoder_tb;
     ready_low_max = 1;
     ready_low_left = 0;
     core_reset_cycles = 0;
+    core_run_cycles = 0;
+    marks_cleared = 0;
+    cfg_run_cycles = 0;
+    rdata_held = '0;
+    rdata_seen = 0;
     core_reset_count = 1;
     core_reset_fall_ns = 0.0;
     corr_waiting = 0;
@@ -1877,6 +1956,7 @@ module gldpc_decoder_tb;
     load_set("noisy");
     load_set("chase");
     load_set("resume");
+    load_set("slot_zero");
     make_zero_frame();
     if (errors != 0) finish_run();
 
