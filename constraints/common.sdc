@@ -68,15 +68,17 @@ set_output_delay {*}$cfg_outside -min 0    $reg_outputs
 # ------------------------------------------------------------------------------
 
 # Scan ports
-# A chain may end up in either domain, so each port is timed against both.
-set_input_delay  {*}$core_outside -max $scan_budget [get_ports {scan_in[*]}]
-set_input_delay  {*}$core_outside -min 0 [get_ports {scan_in[*]}]
-set_input_delay  {*}$cfg_outside  -max $scan_budget -add_delay [get_ports {scan_in[*]}]
-set_input_delay  {*}$cfg_outside  -min 0 -add_delay [get_ports {scan_in[*]}]
-set_output_delay {*}$core_outside -max $scan_budget [get_ports {scan_out[*]}]
-set_output_delay {*}$core_outside -min 0 [get_ports {scan_out[*]}]
-set_output_delay {*}$cfg_outside  -max $scan_budget -add_delay [get_ports {scan_out[*]}]
-set_output_delay {*}$cfg_outside  -min 0 -add_delay [get_ports {scan_out[*]}]
+# Chains 0 to 7 shift on core_clk and chain 8 on cfg_clk.
+set core_scan_in  [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+set_input_delay  {*}$core_outside -max $scan_budget $core_scan_in
+set_input_delay  {*}$core_outside -min 0            $core_scan_in
+set_output_delay {*}$core_outside -max $scan_budget $core_scan_out
+set_output_delay {*}$core_outside -min 0            $core_scan_out
+set_input_delay  {*}$cfg_outside  -max $scan_budget [get_ports {scan_in[8]}]
+set_input_delay  {*}$cfg_outside  -min 0            [get_ports {scan_in[8]}]
+set_output_delay {*}$cfg_outside  -max $scan_budget [get_ports {scan_out[8]}]
+set_output_delay {*}$cfg_outside  -min 0            [get_ports {scan_out[8]}]
 
 # Resets
 set_input_delay {*}$core_outside 0 [get_ports core_rst_n]
