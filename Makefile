@@ -132,6 +132,102 @@ $(REPORTS)/timing_%.rpt: $(PLACE_ODB) flow/report.tcl constraints/%.sdc constrai
 timing: $(REPORTS)/timing_func.rpt $(REPORTS)/timing_shift.rpt
 
 # ------------------------------------------------------------------------------
+# Scan, clock tree, routing and GDS
+# ------------------------------------------------------------------------------
+
+SCAN_ODB           = $(BUILD)/3_scan.odb
+CTS_ODB            = $(BUILD)/4_cts.odb
+GRT_ODB            = $(BUILD)/5_1_grt.odb
+ROUTE_ODB          = $(BUILD)/5_route.odb
+ECO_ODB            = $(BUILD)/5_2_eco.odb
+FINAL_ODB          = $(BUILD)/6_final.odb
+FINAL_DEF          = $(BUILD)/6_final.def
+FINAL_VERILOG      = $(BUILD)/6_final.v
+FINAL_GDS          = $(BUILD)/6_final.gds
+SCAN_CHAINS        = $(BUILD)/scan_chains.txt
+KLAYOUT           ?= klayout
+
+# Global-route capacity taken off M2 to M7, and off M2 alone
+ROUTING_ADJUSTMENT    ?= 0.25
+M2_ROUTING_ADJUSTMENT ?= 0.5
+export ROUTING_ADJUSTMENT M2_ROUTING_ADJUSTMENT
+
+# Kit views for streaming
+VT_TAGS            = $(patsubst %VT,%,$(ASAP7_USE_VT))
+STREAM_LEFS        = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+                     $(foreach tag,$(VT_TAGS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef) \
+                     $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram_32x46.lef
+STREAM_GDS         = $(foreach tag,$(VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
+
+.PHONY: scan cts grt route eco final gds signoff cts-timing final-timing
+
+$(STAMPS)/scan.sha: $(PLACE_ODB) FORCE
+	$(call stamp,$(PLACE_ODB) flow/load.tcl flow/scan.tcl constraints/func.sdc constraints/common.sdc,)
+
+$(SCAN_ODB): $(STAMPS)/scan.sha
+	@mkdir -p $(LOGS)
+	INPUT_ODB=$(PLACE_ODB) OUTPUT_ODB=$@ SCAN_CHAINS=$(SCAN_CHAINS) $(OPENROAD_RUN) flow/scan.tcl 2>&1 | tee $(LOGS)/3_scan.log
+
+$(STAMPS)/cts.sha: $(SCAN_ODB) FORCE
+	$(call stamp,$(SCAN_ODB) flow/load.tcl flow/corners.tcl flow/balance.tcl flow/cts.tcl constraints/func.sdc constraints/common.sdc,)
+
+$(CTS_ODB): $(STAMPS)/cts.sha
+	INPUT_ODB=$(SCAN_ODB) OUTPUT_ODB=$@ $(OPENROAD_RUN) flow/cts.tcl 2>&1 | tee $(LOGS)/4_cts.log
+
+$(STAMPS)/grt.sha: $(CTS_ODB) FORCE
+	$(call stamp,$(CTS_ODB) flow/load.tcl flow/corners.tcl flow/global_route.tcl constraints/func.sdc constraints/common.sdc,adjustment=$(ROUTING_ADJUSTMENT) m2=$(M2_ROUTING_ADJUSTMENT) layers=$(MIN_ROUTING_LAYER)-$(MAX_ROUTING_LAYER))
+
+$(GRT_ODB): $(STAMPS)/grt.sha
+	INPUT_ODB=$(CTS_ODB) OUTPUT_ODB=$@ $(OPENROAD_RUN) flow/global_route.tcl 2>&1 | tee $(LOGS)/5_1_grt.log
+
+$(STAMPS)/route.sha: $(GRT_ODB) FORCE
+	$(call stamp,$(GRT_ODB) flow/load.tcl flow/detail_route.tcl,layers=$(MIN_ROUTING_LAYER)-$(MAX_ROUTING_LAYER))
+
+$(ROUTE_ODB): $(STAMPS)/route.sha
+	INPUT_ODB=$(GRT_ODB) OUTPUT_ODB=$@ $(OPENROAD_RUN) flow/detail_route.tcl 2>&1 | tee $(LOGS)/5_route.log
+
+# Timing repair on the routed database, with incremental routing. It is not
+# in the chain: 'make final FINAL_INPUT=$(ECO_ODB)' takes its result.
+$(ECO_ODB): $(ROUTE_ODB) flow/load.tcl flow/corners.tcl flow/eco.tcl constraints/func.sdc constraints/common.sdc
+	INPUT_ODB=$(ROUTE_ODB) OUTPUT_ODB=$@ $(OPENROAD_RUN) flow/eco.tcl 2>&1 | tee $(LOGS)/5_2_eco.log
+
+FINAL_INPUT       ?= $(ROUTE_ODB)
+
+$(STAMPS)/final.sha: $(FINAL_INPUT) FORCE
+	$(call stamp,$(FINAL_INPUT) flow/load.tcl flow/final.tcl,vt="$(ASAP7_USE_VT)")
+
+$(FINAL_ODB): $(STAMPS)/final.sha
+	INPUT_ODB=$(FINAL_INPUT) OUTPUT_ODB=$@ OUTPUT_DEF=$(FINAL_DEF) OUTPUT_VERILOG=$(FINAL_VERILOG) \
+	    $(OPENROAD_RUN) flow/final.tcl 2>&1 | tee $(LOGS)/6_final.log
+
+# The GDS is streamed from the DEF that final.tcl writes beside the database.
+$(FINAL_GDS): $(FINAL_ODB) flow/gds.py
+	$(KLAYOUT) -zz -r flow/gds.py -rd lyt=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lefs="$(STREAM_LEFS)" \
+	    -rd in_def=$(FINAL_DEF) -rd gds_files="$(STREAM_GDS)" -rd top=$(DESIGN) \
+	    -rd black_boxes='fakeram_.*' -rd out=$@ 2>&1 | tee $(LOGS)/6_gds.log
+
+scan: $(SCAN_ODB)
+cts: $(CTS_ODB)
+grt: $(GRT_ODB)
+route: $(ROUTE_ODB)
+eco: $(ECO_ODB)
+final: $(FINAL_ODB)
+gds: $(FINAL_GDS)
+
+# Slack at SS and FF for each mode, after the tree and on the extracted layout
+$(REPORTS)/slack_cts_%.rpt: $(CTS_ODB) flow/corner_report.tcl flow/corners.tcl flow/balance.tcl constraints/%.sdc constraints/common.sdc
+	INPUT_ODB=$(CTS_ODB) MODE=$* PARASITICS=placement OUTPUT=$@ $(OPENROAD_RUN) flow/corner_report.tcl 2>&1 | tee $(LOGS)/4_slack_$*.log
+
+$(REPORTS)/slack_final_%.rpt: $(FINAL_ODB) flow/corner_report.tcl flow/corners.tcl flow/balance.tcl constraints/%.sdc constraints/common.sdc
+	INPUT_ODB=$(FINAL_ODB) MODE=$* PARASITICS=extracted OUTPUT=$@ $(OPENROAD_RUN) flow/corner_report.tcl 2>&1 | tee $(LOGS)/6_slack_$*.log
+
+cts-timing: $(REPORTS)/slack_cts_func.rpt $(REPORTS)/slack_cts_shift.rpt
+final-timing: $(REPORTS)/slack_final_func.rpt $(REPORTS)/slack_final_shift.rpt
+
+signoff: $(FINAL_GDS)
+	$(SIGNOFF) run $(SIGNOFF_CONFIG)
+
+# ------------------------------------------------------------------------------
 # Checks
 # ------------------------------------------------------------------------------
 
@@ -200,6 +296,76 @@ ci-flow: synth floorplan pdn place
 	$(MAKE) --no-print-directory check-floorplan-cases
 	$(MAKE) --no-print-directory check-timing
 	$(MAKE) --no-print-directory check-timing-cases
+
+# ------------------------------------------------------------------------------
+# Own sign-off scripts: targets that signoff does not measure
+# ------------------------------------------------------------------------------
+
+CHECKS            ?= build/checks
+CHECK_OPENROAD     = $(OPENROAD) -no_init -no_splash -threads 2 -exit
+
+.PHONY: own-checks own-check-cases check-skew check-vt check-power reset-sim scan-sim latency-check
+.PHONY: check-skew-cases check-vt-cases check-power-cases reset-sim-cases scan-sim-cases latency-check-cases
+
+# core_clk skew after the tree and on the final layout, each corner alone
+check-skew: $(CTS_ODB) $(FINAL_ODB)
+	@mkdir -p $(CHECKS)
+	@status=0; for odb in $(CTS_ODB) $(FINAL_ODB); do for corner in SS FF; do \
+	    log=$(CHECKS)/skew_$$(basename $$odb .odb)_$$corner.log; \
+	    INPUT_ODB=$$odb CORNER=$$corner $(CHECK_OPENROAD) scripts/check_skew.tcl > $$log 2>&1 || status=1; \
+	    grep -E '^(skew|PASS|FAIL)' $$log || { echo "FAIL skew: no result in $$log"; status=1; }; \
+	done; done; exit $$status
+
+check-vt: $(FINAL_ODB)
+	@mkdir -p $(CHECKS)
+	INPUT_ODB=$(FINAL_ODB) $(OPENROAD) -no_init -no_splash -exit scripts/check_vt_share.tcl 2>&1 | tee $(CHECKS)/vt_share.log
+
+check-power: $(SYNTH_NETLIST) $(FINAL_ODB)
+	@mkdir -p $(CHECKS)
+	$(PYTHON) scripts/check_power.py --netlist $(SYNTH_NETLIST) --odb $(FINAL_ODB) --work $(CHECKS)/power 2>&1 | tee $(CHECKS)/power.log
+
+reset-sim: $(SYNTH_NETLIST) $(FINAL_ODB)
+	bash tests/reset/run.sh $(SYNTH_NETLIST)
+	bash tests/reset/run.sh $(FINAL_VERILOG)
+
+scan-sim: $(FINAL_ODB)
+	bash tests/scan/run.sh --db $(FINAL_ODB)
+
+latency-check: $(FINAL_ODB)
+	bash tests/latency/run.sh --db $(FINAL_ODB)
+
+# Each script once on its planted bad inputs
+check-skew-cases: $(FINAL_ODB)
+	bash tests/cases/skew/run.sh $(FINAL_ODB)
+
+check-vt-cases: $(FINAL_ODB)
+	bash tests/cases/vt/run.sh $(FINAL_ODB)
+
+# Uses the load dump that check-power wrote.
+check-power-cases: check-power
+	bash tests/cases/power/run.sh $(FINAL_ODB) $(CHECKS)/power
+
+reset-sim-cases: $(SYNTH_NETLIST)
+	bash tests/reset/run.sh --cases $(SYNTH_NETLIST)
+
+scan-sim-cases: $(FINAL_ODB)
+	bash tests/scan/run.sh --cases --db $(FINAL_ODB)
+
+latency-check-cases: $(FINAL_ODB)
+	bash tests/latency/run.sh --cases --db $(FINAL_ODB)
+
+# Every script runs, and the target fails if any one failed.
+own-checks: $(FINAL_GDS)
+	@failed=""; for target in check-skew check-vt check-power reset-sim scan-sim latency-check; do \
+	    $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi
+
+own-check-cases:
+	@failed=""; for target in check-skew-cases check-vt-cases check-power-cases reset-sim-cases scan-sim-cases latency-check-cases; do \
+	    $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "bad-input runs failed:$$failed"; exit 1; fi
 
 # ------------------------------------------------------------------------------
 # Model, unit tests and function checks

@@ -177,6 +177,14 @@ Section 2 says which of these have been run so far.
        for the Chase evaluator (4,682 cells).
      - Lane unit test (read-before-write in every cycle, rows back to back
        with stalls); bench decodes against the model.
+   * - R19
+     - Eight of the nine scan chains end on a flop without a reset, so in
+       ``func`` after a reset ``scan_out`` shows that flop's unknown power-up
+       value.
+     - low
+     - Open. End each chain on a flop with a reset, or gate ``scan_out`` with
+       ``test_mode`` in the scan stage.
+     - Four-state reset simulation on the stitched netlist (fails today).
 
 2 What has been run
 ===================
@@ -185,9 +193,11 @@ The coverage named in the table has been run as far as the design has been
 built. The model tests (R1 to R3, R6, R11 and R15 at function level), the lane
 unit test (R6, R18), the decode-core unit test and the twelve testbench runs
 (R4, R5, R7 to R10, R15 to R17 against the model's vectors) pass on the RTL.
-The floorplan and placement run and its check script cover R12 and R14. Gate
-simulation from random starts (R5, R7), the four-state reset simulation
-(R7), the sign-off crossings check (R9) and sign-off power and IR drop on a
-routed layout (R13) have not been run, because the flow ends at placement.
-The stall path of R2 is exercised only by the decode-core unit test with a
-second, stall-heavy package, because the chosen seed has no boundary stalls.
+The floorplan and placement run and its check script cover R12 and R14. The
+four-state reset simulation (R7) passes on the synthesized netlist of run
+place-3 and fails on a stitched netlist (R19), and the sign-off crossings
+check (R9) passes on the placed database of run place-3. Gate simulation from
+random starts (R5, R7) and sign-off power and IR drop on a routed layout (R13)
+have not been run. The stall path of R2 is exercised only by the decode-core
+unit test with a second, stall-heavy package and behavioural lanes, because
+the chosen seed has no boundary stalls.
