@@ -224,8 +224,12 @@ $(REPORTS)/slack_final_%.rpt: $(FINAL_ODB) flow/corner_report.tcl flow/corners.t
 cts-timing: $(REPORTS)/slack_cts_func.rpt $(REPORTS)/slack_cts_shift.rpt
 final-timing: $(REPORTS)/slack_final_func.rpt $(REPORTS)/slack_final_shift.rpt
 
+# Sign-off and the project's own scripts; the target fails where either does.
 signoff: $(FINAL_GDS)
-	$(SIGNOFF) run $(SIGNOFF_CONFIG)
+	@status=0; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
 
 # ------------------------------------------------------------------------------
 # Checks

@@ -196,8 +196,9 @@ unit test (R6, R18), the decode-core unit test and the twelve testbench runs
 The floorplan and placement run and its check script cover R12 and R14. The
 four-state reset simulation (R7) passes on the synthesized netlist of run
 place-3 and fails on a stitched netlist (R19), and the sign-off crossings
-check (R9) passes on the placed database of run place-3. Gate simulation from
-random starts (R5, R7) and sign-off power and IR drop on a routed layout (R13)
-have not been run. The stall path of R2 is exercised only by the decode-core
+check (R9) passes on the placed database of run place-3 and on the stitched
+database of run cts-2. Gate simulation from random starts (R5, R7) passes on
+the synthesized netlist and on the stitched database (run signoff-cts-2).
+Sign-off power and IR drop on a routed layout (R13) have not been run. The stall path of R2 is exercised only by the decode-core
 unit test with a second, stall-heavy package and behavioural lanes, because
 the chosen seed has no boundary stalls.

@@ -23,8 +23,17 @@ abc-area         2026-12-24  placement    -80.9       -2.69        -          0.
 density-0.70     2026-12-24  placement    -113.1      -2.82        -          0.100     -           22,348 placed, 57%
 exp1             2026-12-25  placement    +6.8        0            -          -         -           22,382 placed, 57%
 place-3          2026-12-25  placement    +10.9       0            +12.7      -         -           22,424 placed, 57%
+cts-1            2026-12-25  clock tree   -17.7       -0.45        -0.7 (FF)  -         -           older netlist
+route-1          2026-12-25  routing      -29.6       -0.11        +4.7 (FF)  0         47,330      23,686, 60%
+cts-2            2026-12-25  global rt.   -26.4       -0.23        +1.8 (FF)  0         -           23,744, 60%
 ===============  ==========  ===========  ==========  ===========  =========  ========  ==========  ==================
 
 Records: ``first_synthesis.rst`` (synth-trial), ``place-1.rst`` (place-1 and place-2),
 ``place-fences.rst`` (the placement method) and ``place-settings.rst`` (abc-area,
-density-0.70), ``place-3.rst`` (exp1, place-3).
+density-0.70), ``place-3.rst`` (exp1, place-3),
+``scan-1.rst``, ``cts-1.rst`` and ``route-1.rst`` (the back-end stages on an older
+netlist; route-1's count is detailed routing's markers after its first pass,
+where it was stopped), ``cts-2.rst`` (scan, tree and global route on the
+netlist of place-3), ``signoff-cts-2.rst`` (netlist sign-off checks on the
+cts-2 database). From cts-1 on, timing has propagated clocks and hold is
+given at FF.

@@ -3,10 +3,15 @@
 include = "signoff/gldpc_decoder.limits.toml"
 design  = "design.json"
 
+# The build folder can be named on the command line (-D build=FOLDER) to
+# judge a trial layout.
+[vars]
+build = "build/gldpc_decoder"
+
 [files]
-synth = "build/gldpc_decoder/1_synth.v"
-odb   = "build/gldpc_decoder/6_final.odb"
-gds   = "build/gldpc_decoder/6_final.gds"
+synth = "$build/1_synth.v"
+odb   = "$build/6_final.odb"
+gds   = "$build/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -83,6 +88,12 @@ load_ff = 4
 name    = "*"
 driver  = "BUFx4_ASAP7_75t_L"
 load_ff = 4
+
+# Netlist structure
+[[allow]]
+what   = "unread_input"
+names  = ["reg_wdata[30]"]
+reason = "no register has a bit 30 (Interface Specification, 3.2): TABLE_LOW uses bits 29:0 and TABLE_COMMIT bits 31, 20:16 and 9:0"
 
 # Crossings between core_clk and cfg_clk (Design Specification, 7.2 and 7.4)
 [[crossing]]

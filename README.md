@@ -17,58 +17,82 @@ the channel regions' cells in orange.
 
 The specification's targets against the figures measured so far are given in
 the next table. Each figure names the run that produced it; runs are
-described in `runs/`.
+described in `runs/` and listed in `runs/runs.rst`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Iteration time ratio (`iteration_cycles * lanes / 36864`) | at most 1.06 | 1.000 (9,216 cycles, 4 lanes) | bench `test=workload`, `make bench` |
 | Worst modelled iteration | at most 4.5% over 9,216 slots | 9,216 slots, 0 stalls (seed 2) | `runs/model.rst` |
-| Placed cells | about 52,000 | 81,720 (with taps), 80,860 synthesized | `place-1` |
+| Placed cells | about 52,000 | 86,909 with taps and scan ties, 81,096 synthesized | `place-3` |
 | Macro area | at least 9,899 um2 | 9,899.5 um2 | `place-1` |
-| Core, 1.5:1 at 53% utilization | 53% at the floorplan | 243.2 x 162.0 um, 53.0% at the floorplan, 57% placed | `place-1` |
-| core_clk setup at SS, placed (func) | WNS no worse than -42 ps | -48.2 ps (TNS -1.63 ns) after timing repair; -279 ps before it | `place-2`, `place-1` |
-| cfg_clk setup at SS, placed (func) | met | +1,352 ps | `place-1` |
-| Hold at SS, placed | met | +12.2 ps (FF not run yet) | `place-1` |
-| SLVT share | at most 35% of cells | 9.9% of synthesized cells | `place-1` synthesis |
-| Bench runs | all pass | 12 of 12 | `make bench` |
-| Mutants | 85% of 30, 70% of 20 in control | 26 of 30 (87%), 17 of 20 (85%) | `signoff run --only bench,mutants` (default seed) |
-| Early sign-off on the placed database | PARTIAL with no failure | PARTIAL, lock, placement, sdc, constrained, exceptions pass | `place-1`, `make early` |
-| core_clk skew, IR drop, idle power, routing, DRC, LVS | see the specification | not run: the flow stops at placement | |
+| Core, 1.5:1 at 53% utilization | 53% at the floorplan | 243.2 x 162.0 um, 53.5% at the floorplan, 57% placed, 60% at global route | `place-3`, `cts-2` |
+| core_clk setup at SS, placed (func) | WNS no worse than -42 ps (5% of the period) | +10.9 ps, TNS 0 | `place-3`, held by `make check-timing` in CI |
+| core_clk setup at SS, clock tree and global route (func) | met | -26.4 ps (27 endpoints, TNS -0.23 ns) at global route | `cts-2` |
+| Hold at SS and FF, global route | met | +5.0 ps (SS), +1.8 ps (FF) | `cts-2` |
+| cfg_clk setup at SS | met | +166.5 ps at global route, +1,320.6 ps placed | `cts-2`, `place-3` |
+| Shift mode, placed | met | every group met (core_clk +9,174 ps, max_delay +7,831 ps) | `place-3` |
+| core_clk skew | at most 80 ps | 313.7 ps (SS), 183.7 ps (FF) over every sink, root clock gates included; flops alone 130 ps (SS) on `cts-1`; register spread 212.9 ps (SS) after repair on `cts-2`'s netlist | `scripts/check_skew.tcl` on `cts-1`, `make cts-timing` |
+| SLVT share | at most 35% of cells | 4.8% placed, 5.9% after the tree | `place-3`, `cts-1` (`scripts/check_vt_share.tcl`) |
+| Idle against full-load standard-cell power | at most 15% | 4.7% (1.157 against 24.832 mW, TT, ideal clocks) | `scripts/check_power.py` on `place-3` |
+| Four-state reset simulation (R7) | no control output unknown after reset | passes on the synthesized netlist; fails on a stitched netlist (R19) | `tests/reset/run.sh` |
+| Scan shift through every chain | no bit lost or inverted | 9 chains pass (older netlist) | `tests/scan/run.sh` on `cts-1` |
+| Fixed latencies on a netlist | 1 cycle; at most 15 cycles | 1 cycle; 13 cycles (40 rows) | `tests/latency/run.sh` on the synthesized netlist and on `cts-1` |
+| Bench runs | all pass | 12 of 12, 17 s together | `make bench` |
+| Gate simulation | every run from random starts on both netlists | 24 of 24 (synthesized netlist and the stitched tree database) | `signoff-cts-2` |
+| Netlist size and structure | at most 1.5 times 104,000 cells; no unlisted latch, loop or unread input | 74,851 logic cells; structure passes with `reg_wdata[30]` listed | `signoff-cts-2` |
+| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | `signoff run --only bench,mutants` (default draw) |
+| Coverage | 90% of lines and branches | 99.2% of lines, 95.5% of branches before exclusions; 100% after | `signoff run --only coverage` |
+| Crossings | every crossing listed | pass (8 items, 87 crossings) on the placed and the stitched databases | `signoff run --only crossings` on `place-3`, `signoff-cts-2` |
+| Early sign-off on the placed database | PARTIAL with no failure | PARTIAL: lock, placement, sdc, constrained, exceptions pass | `make early` on `place-3` |
+| Detailed routing, GDS, IR drop, DRC, LVS, whole sign-off | see the specification | not reached: detailed routing was stopped after its first pass (47,330 markers) on an older netlist | `route-1` |
 
 ## Status
 
-The block is **not signed off**: the flow ends at detailed placement, and no
-`signoff run` of the whole configuration has been made.
+The block is **not signed off**. The flow reaches global routing on the
+current netlist and no routed database or GDS exists, so no `signoff run` of
+the whole configuration has been made.
 
-Closed so far:
+Closed:
 
 * Design Specification, Interface Specification and the review table (R1 to
-  R18) in `doc/`.
+  R19) in `doc/`.
 * Reference model, code construction (seed 2, no boundary stalls), schedule
-  generator and vector sets, with 41 model tests.
-* The RTL of every unit at full size, with the latency and hazard assertions.
-* The testbench (twelve runs, about 12 s together), which passes on the RTL.
-* Unit testbenches of the lane, the decode core and the periphery.
-* Constraints for `func` and `shift`, the flow through detailed placement and
-  its checks, and `signoff run --early` on the placed database.
+  generator and vector sets, with 42 model tests.
+* The RTL of every unit at full size (four lanes), with the latency and
+  hazard assertions, and the testbench, unit testbenches, coverage and
+  mutants above.
+* Constraints for `func` and `shift`; synthesis, floorplan, grid and
+  placement with timing closed at placement and held there by CI.
+* The back-end stages (scan stitching, clock tree, global and detailed
+  routing, ECO, fill, GDS) as scripts and make targets, and the project's own
+  sign-off scripts (`make own-checks`, with `make own-check-cases` running
+  each on its bad inputs).
 
 Open:
 
-* Placed core_clk timing misses the -42 ps bar by 6 ps after timing repair
-  (-48.2 ps, `place-2`). The worst paths run from the posterior banks' read
-  registers in the macro channels across the router's window cut into its
-  cut FIFO (16 levels, about 300 ps of them wire and buffers). A landing
-  register in the router ahead of the cut is the fix.
-* In `place-1` the shift-mode SDC bounded the test-mode reset bypass to
-  833 ps, which the reset net missed by 1.3 ns; the bound now follows the
-  mode's core_clk period, and shift timing has not been reported again.
-* The cell count, 80,860 at synthesis, is well over the plan's 52,000. The
-  lanes are about 38,500 of it; router, check state and scheduler about
-  27,000. Two lanes would come nearer the estimate (`runs/first_synthesis.rst`)
-  and were not tried.
-* Seven mutants of the default draw survive and still need better tests
-  (`runs/mutants.rst`).
-* No scan stitching, clock tree, routing, GDS, power or IR drop yet.
+* Detailed routing has not finished on this design: its first pass on the
+  older netlist left 47,330 markers, 28,000 on M2 (`route-1`). Global routing
+  now gives M2 half its tracks; that has not been run through detailed
+  routing. Fill, GDS, IR drop, DRC, LVS and a whole `signoff run` follow it.
+* Setup after the tree is short by 26 ps at global route (`cts-2`). The root
+  clock gates' enable registers are clocked at the leaves, about 400 ps after
+  the gates, and lane 0's output stage loses 72 ps to skew inside its own
+  gated tree.
+* core_clk skew is 314 ps at SS over every sink (80 ps allowed); the root
+  clock gates are the earliest sinks. Hold repair after the tree added about
+  8,500 buffers, and the chain order ignores the gated groups.
+* `signoff/pending` lists the misses of the project's own scripts. Sign-off's
+  own checks have been run only on netlists (`signoff-cts-2`) and on the
+  placed database (`make early`).
+* R19: eight scan chains end on a flop without a reset, so `scan_out` is
+  unknown in `func` after reset; the four-state simulation fails on the
+  stitched netlist.
+* The cell count is well over the plan's 52,000 (specification, section 8.1,
+  gives the reason for four lanes).
+* Four mutants survive for reasons given in `runs/mutants.rst`; the stall
+  path of the real lanes is run by no test, because the chosen code package
+  has no boundary stalls and the stress test uses behavioural lanes.
+* RTL freeze has not been declared.
 
 ## Layout of the repository
 
@@ -91,9 +115,12 @@ make ci
 ```
 
 `make ci` runs the model tests, the unit testbenches, `signoff run --only
-lock,design,bench,mutants`, the flow through global placement with its
-checks, and `signoff run --early` on the placed database. CI calls it through
-`.ci/run`.
+lock,design,bench,mutants,coverage`, the flow through detailed placement with
+its checks (constraints, layout, floorplan and scan targets, and placed
+setup within 5% of the period, each with its bad inputs), and `signoff run
+--early` on the placed database. CI calls it through `.ci/run`. `make
+signoff` builds the layout to GDS and runs `signoff` on it; `make
+own-checks` runs the project's own scripts on the final database.
 
 ## Tools
 
