@@ -182,9 +182,10 @@ Section 2 says which of these have been run so far.
        ``func`` after a reset ``scan_out`` shows that flop's unknown power-up
        value.
      - low
-     - Open. End each chain on a flop with a reset, or gate ``scan_out`` with
-       ``test_mode`` in the scan stage.
-     - Four-state reset simulation on the stitched netlist (fails today).
+     - The scan stage gates each ``scan_out`` with ``test_mode``, so it
+       reads 0 in ``func``.
+     - Four-state reset simulation and scan shift simulation on the
+       stitched netlist of the place-3 database (both pass).
 
 2 What has been run
 ===================
@@ -195,7 +196,7 @@ unit test (R6, R18), the decode-core unit test and the twelve testbench runs
 (R4, R5, R7 to R10, R15 to R17 against the model's vectors) pass on the RTL.
 The floorplan and placement run and its check script cover R12 and R14. The
 four-state reset simulation (R7) passes on the synthesized netlist of run
-place-3 and fails on a stitched netlist (R19), and the sign-off crossings
+place-3 and on its stitched netlist (R19), and the sign-off crossings
 check (R9) passes on the placed database of run place-3 and on the stitched
 database of run cts-2. Gate simulation from random starts (R5, R7) passes on
 the synthesized netlist and on the stitched database (run signoff-cts-2).

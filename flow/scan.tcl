@@ -151,6 +151,30 @@ proc output_net {inst} {
     return $net
 }
 
+# In func the last flops hold unknown data after a reset, since most have no
+# reset, so each scan_out is gated by test_mode and reads 0 outside test.
+set test_buffer [$block findInst test_mode_input]
+if {$test_buffer ne "NULL"} {
+    set test_net [[$test_buffer findITerm Y] getNet]
+} else {
+    set test_net [[$block findBTerm test_mode] getNet]
+}
+if {$test_net eq "NULL"} { error "scan: no test_mode net" }
+set gate_master [[ord::get_db] findMaster AND2x2_ASAP7_75t_[lindex $vt_tags 0]]
+
+proc gate_output {index net near} {
+    global block test_net gate_master
+    set gate [odb::dbInst_create $block $gate_master "scan_out_gate_$index"]
+    [$gate findITerm A] connect $net
+    [$gate findITerm B] connect $test_net
+    set gated [odb::dbNet_create $block "scan_out_gated_$index"]
+    [$gate findITerm Y] connect $gated
+    lassign [$near getLocation] x y
+    $gate setLocation $x $y
+    $gate setPlacementStatus PLACED
+    return $gated
+}
+
 set ties {}
 set index 0
 foreach order $chains {
@@ -177,12 +201,12 @@ foreach order $chains {
         set input [$driver findITerm A]
         lappend ties [$input getNet]
         $input disconnect
-        $input connect $net
+        $input connect [gate_output $index $net $driver]
     } else {
         if {$driver ne ""} { error "scan: scan_out\[$index\] is driven by [$driver getName], not a port buffer" }
         $port_out disconnect
         odb::dbNet_destroy $out_net
-        $port_out connect $net
+        $port_out connect [gate_output $index $net [lindex $order end]]
     }
     incr index
 }

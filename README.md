@@ -34,8 +34,8 @@ described in `runs/` and listed in `runs/runs.rst`.
 | core_clk skew | at most 80 ps | 313.7 ps (SS), 183.7 ps (FF) over every sink, root clock gates included; flops alone 130 ps (SS) on `cts-1`; register spread 212.9 ps (SS) after repair on `cts-2`'s netlist | `scripts/check_skew.tcl` on `cts-1`, `make cts-timing` |
 | SLVT share | at most 35% of cells | 4.8% placed, 5.9% after the tree | `place-3`, `cts-1` (`scripts/check_vt_share.tcl`) |
 | Idle against full-load standard-cell power | at most 15% | 4.7% (1.157 against 24.832 mW, TT, ideal clocks) | `scripts/check_power.py` on `place-3` |
-| Four-state reset simulation (R7) | no control output unknown after reset | passes on the synthesized netlist; fails on a stitched netlist (R19) | `tests/reset/run.sh` |
-| Scan shift through every chain | no bit lost or inverted | 9 chains pass (older netlist) | `tests/scan/run.sh` on `cts-1` |
+| Four-state reset simulation (R7) | no control output unknown after reset | passes on the synthesized netlist and on the stitched netlist of place-3 | `tests/reset/run.sh` |
+| Scan shift through every chain | no bit lost or inverted | 9 chains pass on the stitched database of place-3 (and on `cts-1`) | `tests/scan/run.sh` |
 | Fixed latencies on a netlist | 1 cycle; at most 15 cycles | 1 cycle; 13 cycles (40 rows) | `tests/latency/run.sh` on the synthesized netlist and on `cts-1` |
 | Bench runs | all pass | 12 of 12, 17 s together | `make bench` |
 | Gate simulation | every run from random starts on both netlists | 24 of 24 (synthesized netlist and the stitched tree database) | `signoff-cts-2` |
@@ -84,9 +84,9 @@ Open:
 * `signoff/pending` lists the misses of the project's own scripts. Sign-off's
   own checks have been run only on netlists (`signoff-cts-2`) and on the
   placed database (`make early`).
-* R19: eight scan chains end on a flop without a reset, so `scan_out` is
-  unknown in `func` after reset; the four-state simulation fails on the
-  stitched netlist.
+* The scan stage now gates `scan_out` with `test_mode` (R19); that change
+  was checked on the stitched database of place-3, not yet through the tree
+  and routing.
 * The cell count is well over the plan's 52,000 (specification, section 8.1,
   gives the reason for four lanes).
 * Four mutants survive for reasons given in `runs/mutants.rst`; the stall
