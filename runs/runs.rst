@@ -35,5 +35,5 @@ density-0.70), ``place-3.rst`` (exp1, place-3),
 netlist; route-1's count is detailed routing's markers after its first pass,
 where it was stopped), ``cts-2.rst`` (scan, tree and global route on the
 netlist of place-3), ``signoff-cts-2.rst`` (netlist sign-off checks on the
-cts-2 database). From cts-1 on, timing has propagated clocks and hold is
+cts-2 database), ``scan-2.rst`` (stitching with gated scan outputs). From cts-1 on, timing has propagated clocks and hold is
 given at FF.

@@ -34,8 +34,8 @@ described in `runs/` and listed in `runs/runs.rst`.
 | core_clk skew | at most 80 ps | 313.7 ps (SS), 183.7 ps (FF) over every sink, root clock gates included; flops alone 130 ps (SS) on `cts-1`; register spread 212.9 ps (SS) after repair on `cts-2`'s netlist | `scripts/check_skew.tcl` on `cts-1`, `make cts-timing` |
 | SLVT share | at most 35% of cells | 4.8% placed, 5.9% after the tree | `place-3`, `cts-1` (`scripts/check_vt_share.tcl`) |
 | Idle against full-load standard-cell power | at most 15% | 4.7% (1.157 against 24.832 mW, TT, ideal clocks) | `scripts/check_power.py` on `place-3` |
-| Four-state reset simulation (R7) | no control output unknown after reset | passes on the synthesized netlist and on the stitched netlist of place-3 | `tests/reset/run.sh` |
-| Scan shift through every chain | no bit lost or inverted | 9 chains pass on the stitched database of place-3 (and on `cts-1`) | `tests/scan/run.sh` |
+| Four-state reset simulation (R7) | no control output unknown after reset | passes on the synthesized netlist and on the stitched netlist | `tests/reset/run.sh`, `scan-2` |
+| Scan shift through every chain | no bit lost or inverted | 9 chains pass | `tests/scan/run.sh` on `scan-2` and `cts-1` |
 | Fixed latencies on a netlist | 1 cycle; at most 15 cycles | 1 cycle; 13 cycles (40 rows) | `tests/latency/run.sh` on the synthesized netlist and on `cts-1` |
 | Bench runs | all pass | 12 of 12, 17 s together | `make bench` |
 | Gate simulation | every run from random starts on both netlists | 24 of 24 (synthesized netlist and the stitched tree database) | `signoff-cts-2` |
