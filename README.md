@@ -9,7 +9,7 @@ hardened flat on ASAP7 at 1.2 GHz (SS, 0.63 V, 100 C) with eight SRAM macros.
 
 ![Placed layout: the macro row along the south edge, lanes and router above](runs/place.png)
 
-The picture is the placed database of run `place-1` (`runs/place-1.rst`):
+The picture is the placed database of run `place-3` (`runs/place-3.rst`):
 standard cells in blue, flip-flops in green, the eight macros in purple and
 the channel regions' cells in orange.
 
