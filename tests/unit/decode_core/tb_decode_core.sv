@@ -410,6 +410,17 @@ module tb_decode_core;
       frame.flip_count = 0;
       frames.push_back(frame);
     end
+    if ($test$plusargs("stalls")) begin
+      logic [127:0] stalls [$];
+      read_hex({directory, "/", name, ".stalls.hex"}, stalls);
+      if (stalls.size() != frames.size()) begin
+        $display("FAIL: %s holds %0d frames but %0d stall counts", name, frames.size(), stalls.size());
+        $fatal(1);
+      end
+      foreach (stalls[index]) begin
+        frames[index].stalls = int'(stalls[index][31:0]);
+      end
+    end
     if (init_words.size() != WORDS * frames.size() || final_words.size() != WORDS * frames.size()) begin
       $display("FAIL: %s holds %0d frames but %0d and %0d posterior words", name, frames.size(),
                init_words.size(), final_words.size());
@@ -602,6 +613,32 @@ module tb_decode_core;
     end
   end
 
+  // Cycles in which the lanes are clocked but held
+  int lane_stall_cycles;
+  int chase_stall_cycles;
+  int row_end_stall_cycles;
+
+  always_ff @(posedge lane_clk) begin
+    if (!rst && lane_advance != '1) begin
+      lane_stall_cycles <= lane_stall_cycles + 1;
+    end
+  end
+
+`ifndef LANE_MODEL
+  // Stalls inside a Chase evaluation of lane 0, and in the cycle in which a
+  // Hamming row ends and the evaluation starts
+  always_ff @(posedge lane_clk) begin
+    if (!rst && !lane_advance[0]) begin
+      if (g_lane[0].u_lane.u_chase.start || g_lane[0].u_lane.u_chase.step != '0) begin
+        chase_stall_cycles <= chase_stall_cycles + 1;
+      end
+      if (g_lane[0].u_lane.u_chase.start) begin
+        row_end_stall_cycles <= row_end_stall_cycles + 1;
+      end
+    end
+  end
+`endif
+
   // ==========================================================================
   // Sequence
   // ==========================================================================
@@ -609,6 +646,8 @@ module tb_decode_core;
     string directory;
     string set_name;
     int    timeout;
+    int    planned_stalls;
+    logic  stalls_known;
 
     raw_complete   = 1'b0;
     raw_tag        = '0;
@@ -637,6 +676,13 @@ module tb_decode_core;
     // A deliberately wrong expectation, to see the checks fail
     if ($test$plusargs("corrupt")) begin
       final_words[WORDS / 2][0] = ~final_words[WORDS / 2][0];
+    end
+
+    planned_stalls = 0;
+    stalls_known   = 1'b1;
+    foreach (frames[index]) begin
+      planned_stalls += frames[index].stalls;
+      stalls_known   &= frames[index].stalls >= 0;
     end
 
     repeat (8) @(negedge clk);
@@ -709,12 +755,18 @@ module tb_decode_core;
     if (model_old_checks > 0) begin
       $display("lane model: %0d old check values compared", model_old_checks);
     end
+    $display("lanes: %0d stall cycles with advance low, %0d in Chase evaluations, %0d at Hamming row ends",
+             lane_stall_cycles, chase_stall_cycles, row_end_stall_cycles);
+    if (stalls_known && lane_stall_cycles != planned_stalls) begin
+      fail($sformatf("lanes held for %0d cycles, expected %0d", lane_stall_cycles, planned_stalls));
+    end
     $display("decode_core %s: %0d passed, %0d failed", set_name, passed, failed);
     if (failed == 0 && failures + model_errors == 0) begin
       $display("PASS");
       $finish;
+    end else begin
+      $fatal(1, "decode_core %s FAILED", set_name);
     end
-    $fatal(1, "decode_core %s FAILED", set_name);
   end
 
 endmodule
