@@ -152,6 +152,13 @@ ROUTING_ADJUSTMENT    ?= 0.25
 M2_ROUTING_ADJUSTMENT ?= 0.5
 export ROUTING_ADJUSTMENT M2_ROUTING_ADJUSTMENT
 
+# Parasitics for the ECO (optional)
+SPEF_SS ?=
+SPEF_FF ?=
+ifneq ($(SPEF_SS),)
+export SPEF_SS SPEF_FF
+endif
+
 # Kit views for streaming
 VT_TAGS            = $(patsubst %VT,%,$(ASAP7_USE_VT))
 STREAM_LEFS        = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
@@ -159,7 +166,7 @@ STREAM_LEFS        = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
                      $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram_32x46.lef
 STREAM_GDS         = $(foreach tag,$(VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
 
-.PHONY: scan cts grt route eco final gds signoff cts-timing final-timing
+.PHONY: scan cts grt route eco final gds handoff signoff cts-timing final-timing
 
 $(STAMPS)/scan.sha: $(PLACE_ODB) FORCE
 	$(call stamp,$(PLACE_ODB) flow/load.tcl flow/scan.tcl constraints/func.sdc constraints/common.sdc,)
@@ -186,12 +193,16 @@ $(STAMPS)/route.sha: $(GRT_ODB) FORCE
 $(ROUTE_ODB): $(STAMPS)/route.sha
 	INPUT_ODB=$(GRT_ODB) OUTPUT_ODB=$@ $(OPENROAD_RUN) flow/detail_route.tcl 2>&1 | tee $(LOGS)/5_route.log
 
-# Timing repair on the routed database, with incremental routing. It is not
-# in the chain: 'make final FINAL_INPUT=$(ECO_ODB)' takes its result.
-$(ECO_ODB): $(ROUTE_ODB) flow/load.tcl flow/corners.tcl flow/eco.tcl constraints/func.sdc constraints/common.sdc
+# Timing repair on the routed database, with incremental routing. Without a
+# violation it passes the database on unchanged. SPEF_SS and SPEF_FF, where
+# given, name the parasitics to repair on (sign-off's own extraction).
+$(STAMPS)/eco.sha: $(ROUTE_ODB) FORCE
+	$(call stamp,$(ROUTE_ODB) flow/load.tcl flow/corners.tcl flow/extract.tcl flow/eco.tcl constraints/func.sdc constraints/common.sdc $(SPEF_SS) $(SPEF_FF),)
+
+$(ECO_ODB): $(STAMPS)/eco.sha
 	INPUT_ODB=$(ROUTE_ODB) OUTPUT_ODB=$@ $(OPENROAD_RUN) flow/eco.tcl 2>&1 | tee $(LOGS)/5_2_eco.log
 
-FINAL_INPUT       ?= $(ROUTE_ODB)
+FINAL_INPUT       ?= $(ECO_ODB)
 
 $(STAMPS)/final.sha: $(FINAL_INPUT) FORCE
 	$(call stamp,$(FINAL_INPUT) flow/load.tcl flow/final.tcl,vt="$(ASAP7_USE_VT)")
@@ -206,6 +217,29 @@ $(FINAL_GDS): $(FINAL_ODB) flow/gds.py
 	    -rd in_def=$(FINAL_DEF) -rd gds_files="$(STREAM_GDS)" -rd top=$(DESIGN) \
 	    -rd black_boxes='fakeram_.*' -rd out=$@ 2>&1 | tee $(LOGS)/6_gds.log
 
+# Hand-off views for chip integration: abstract, SPEF, timing models at SS
+# and FF, SDC of each mode and corner, netlist and GDS. Each mode and corner
+# is a session of its own.
+HANDOFF            = $(BUILD)/handoff
+HANDOFF_SS_LIB     = $(HANDOFF)/$(DESIGN)_ss.lib
+HANDOFF_FF_LIB     = $(HANDOFF)/$(DESIGN)_ff.lib
+HANDOFF_SHIFT_SDC  = $(HANDOFF)/$(DESIGN)_shift_ss.sdc $(HANDOFF)/$(DESIGN)_shift_ff.sdc
+HANDOFF_INPUTS     = $(FINAL_ODB) flow/load.tcl flow/handoff.tcl constraints/func.sdc constraints/shift.sdc constraints/common.sdc
+
+$(HANDOFF_SS_LIB): $(HANDOFF_INPUTS)
+	@mkdir -p $(HANDOFF)
+	INPUT_ODB=$(FINAL_ODB) MODE=func CORNER=SS OUTPUT_DIR=$(HANDOFF) $(OPENROAD_RUN) flow/handoff.tcl 2>&1 | tee $(LOGS)/7_handoff_func_ss.log
+
+$(HANDOFF_FF_LIB): $(HANDOFF_SS_LIB)
+	INPUT_ODB=$(FINAL_ODB) MODE=func CORNER=FF OUTPUT_DIR=$(HANDOFF) $(OPENROAD_RUN) flow/handoff.tcl 2>&1 | tee $(LOGS)/7_handoff_func_ff.log
+
+$(HANDOFF)/$(DESIGN)_shift_%.sdc: $(HANDOFF_SS_LIB)
+	INPUT_ODB=$(FINAL_ODB) MODE=shift CORNER=$(shell echo $* | tr a-z A-Z) OUTPUT_DIR=$(HANDOFF) $(OPENROAD_RUN) flow/handoff.tcl 2>&1 | tee $(LOGS)/7_handoff_shift_$*.log
+
+handoff: $(HANDOFF_SS_LIB) $(HANDOFF_FF_LIB) $(HANDOFF_SHIFT_SDC) $(FINAL_GDS)
+	cp $(FINAL_GDS) $(FINAL_VERILOG) $(HANDOFF)/
+	@ls -l $(HANDOFF)
+
 scan: $(SCAN_ODB)
 cts: $(CTS_ODB)
 grt: $(GRT_ODB)
@@ -218,14 +252,14 @@ gds: $(FINAL_GDS)
 $(REPORTS)/slack_cts_%.rpt: $(CTS_ODB) flow/corner_report.tcl flow/corners.tcl flow/balance.tcl constraints/%.sdc constraints/common.sdc
 	INPUT_ODB=$(CTS_ODB) MODE=$* PARASITICS=placement OUTPUT=$@ $(OPENROAD_RUN) flow/corner_report.tcl 2>&1 | tee $(LOGS)/4_slack_$*.log
 
-$(REPORTS)/slack_final_%.rpt: $(FINAL_ODB) flow/corner_report.tcl flow/corners.tcl flow/balance.tcl constraints/%.sdc constraints/common.sdc
+$(REPORTS)/slack_final_%.rpt: $(FINAL_ODB) flow/extract.tcl flow/corner_report.tcl flow/corners.tcl flow/balance.tcl constraints/%.sdc constraints/common.sdc
 	INPUT_ODB=$(FINAL_ODB) MODE=$* PARASITICS=extracted OUTPUT=$@ $(OPENROAD_RUN) flow/corner_report.tcl 2>&1 | tee $(LOGS)/6_slack_$*.log
 
 cts-timing: $(REPORTS)/slack_cts_func.rpt $(REPORTS)/slack_cts_shift.rpt
 final-timing: $(REPORTS)/slack_final_func.rpt $(REPORTS)/slack_final_shift.rpt
 
 # Sign-off and the project's own scripts; the target fails where either does.
-signoff: $(FINAL_GDS)
+signoff: $(FINAL_GDS) handoff
 	@status=0; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \

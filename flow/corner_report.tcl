@@ -5,6 +5,7 @@
 source [file join [file dirname [info script]] load.tcl]
 source [file join [file dirname [info script]] corners.tcl]
 source [file join [file dirname [info script]] balance.tcl]
+source [file join [file dirname [info script]] extract.tcl]
 read_corner_views
 read_db $::env(INPUT_ODB)
 set mode $::env(MODE)
@@ -16,8 +17,7 @@ set_parasitics
 
 # Placement estimates up to the tree, extraction once routed
 if {$::env(PARASITICS) eq "extracted"} {
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    read_routed_parasitics [file rootname $::env(OUTPUT)].spef
 } else {
     set_wire_rc -clock -layer M5
     estimate_parasitics -placement

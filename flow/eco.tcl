@@ -4,6 +4,7 @@
 
 source [file join [file dirname [info script]] load.tcl]
 source [file join [file dirname [info script]] corners.tcl]
+source [file join [file dirname [info script]] extract.tcl]
 read_corner_views
 read_db $::env(INPUT_ODB)
 set ::clock_tree_built 1
@@ -18,8 +19,7 @@ unset_dont_use [get_lib_cells {SDFHx2_* SDFHx3_* SDFHx4_*}]
 set block [ord::get_db_block]
 set reports $::env(REPORTS)
 
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+read_routed_parasitics $reports/eco_routed.spef
 report_corner_slack "eco: routed"
 
 # ------------------------------------------------------------------------------
@@ -78,7 +78,8 @@ detailed_route \
     -verbose 1
 if {![design_is_routed]} { error "eco: some nets are not routed" }
 
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+unset -nocomplain ::env(SPEF_SS) ::env(SPEF_FF)
+read_routed_parasitics $reports/eco_repaired.spef
 report_design_area
 report_corner_slack "eco: repaired"
 
