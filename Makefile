@@ -149,7 +149,7 @@ KLAYOUT           ?= klayout
 
 # Global-route capacity taken off M2 to M7, and off M2 alone
 ROUTING_ADJUSTMENT    ?= 0.25
-M2_ROUTING_ADJUSTMENT ?= 0.5
+M2_ROUTING_ADJUSTMENT ?= 0.25
 export ROUTING_ADJUSTMENT M2_ROUTING_ADJUSTMENT
 
 # Parasitics for the ECO (optional)

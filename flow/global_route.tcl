@@ -25,9 +25,9 @@ file mkdir $reports
 # Global routing
 # ------------------------------------------------------------------------------
 
-# M2 also carries the followpin rails, and the detailed router's markers
-# gathered there (route-1: 28,000 of 47,000 after its first pass), so global
-# routing leaves it half its tracks.
+# M2 carries the followpin rails as well. Taking half its tracks (run grt-3)
+# sent nets in the macro channels on long detours, so it keeps the stock
+# adjustment unless M2_ROUTING_ADJUSTMENT says otherwise.
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTING_ADJUSTMENT)
 set_global_routing_layer_adjustment M2 $::env(M2_ROUTING_ADJUSTMENT)
 pin_access
