@@ -200,6 +200,8 @@ place-3 and on its stitched netlist (R19), and the sign-off crossings
 check (R9) passes on the placed database of run place-3 and on the stitched
 database of run cts-2. Gate simulation from random starts (R5, R7) passes on
 the synthesized netlist and on the stitched database (run signoff-cts-2).
-Sign-off power and IR drop on a routed layout (R13) have not been run. The stall path of R2 is exercised only by the decode-core
-unit test with a second, stall-heavy package and behavioural lanes, because
-the chosen seed has no boundary stalls.
+Sign-off power and IR drop on a routed layout (R13) have not been run. The chosen seed has no boundary stalls, so the
+stall path of R2 is run only by the decode-core unit test, with stall-heavy
+packages: behavioural lanes under one, and the real lanes under another
+against the reference model's results for that package (11,557 stall cycles
+over seven codewords, 300 of them inside Chase evaluations).

@@ -582,3 +582,16 @@ Timing is closed at SS with maximum RC, 5% OCV and 10% on the typical-only
 SRAM views, and hold at FF as well. A SRAM read leaves about 500 ps to its
 capture register. Idle standard-cell power must be at most 15% of full load,
 at most 35% of cells may be SLVT, and core_clk skew must stay within 80 ps.
+
+10 RTL freeze
+=============
+
+The RTL is frozen from the revision that adds this section, and the layout
+is built from it. A later RTL change needs a reason from a report, a review
+finding or a failing test, and is listed in the next table with that reason.
+
+==========  ================================================================
+Change      Reason
+==========  ================================================================
+none        -
+==========  ================================================================

@@ -60,7 +60,9 @@ Closed:
   generator and vector sets, with 42 model tests.
 * The RTL of every unit at full size (four lanes), with the latency and
   hazard assertions, and the testbench, unit testbenches, coverage and
-  mutants above.
+  mutants above. The RTL is frozen (Design Specification, section 10): a
+  later change needs a reason from a report, a review finding or a failing
+  test.
 * Constraints for `func` and `shift`; synthesis, floorplan, grid and
   placement with timing closed at placement and held there by CI.
 * The back-end stages (scan stitching, clock tree, global and detailed
@@ -89,10 +91,11 @@ Open:
   and routing.
 * The cell count is well over the plan's 52,000 (specification, section 8.1,
   gives the reason for four lanes).
-* Four mutants survive for reasons given in `runs/mutants.rst`; the stall
-  path of the real lanes is run by no test, because the chosen code package
-  has no boundary stalls and the stress test uses behavioural lanes.
-* RTL freeze has not been declared.
+* Four mutants survive for reasons given in `runs/mutants.rst`. The chosen
+  code package has no boundary stalls, so the stall path of the real lanes
+  is run only by the decode-core unit test under a stall-heavy package
+  (11,557 stall cycles over seven codewords, against the reference model),
+  never by the top-level testbench.
 
 ## Layout of the repository
 
@@ -119,8 +122,11 @@ lock,design,bench,mutants,coverage`, the flow through detailed placement with
 its checks (constraints, layout, floorplan and scan targets, and placed
 setup within 5% of the period, each with its bad inputs), and `signoff run
 --early` on the placed database. CI calls it through `.ci/run`. `make
-signoff` builds the layout to GDS and runs `signoff` on it; `make
-own-checks` runs the project's own scripts on the final database.
+signoff` builds the layout to GDS and the hand-off views, and runs
+`signoff` and the project's own scripts on it; `make own-checks` runs those
+scripts alone. `make handoff` writes the views for chip integration into
+`build/gldpc_decoder/handoff/`: GDS, abstract LEF, netlist, SPEF, timing
+models at SS and FF (`func`), and the SDC of each mode and corner.
 
 ## Tools
 
