@@ -54,15 +54,15 @@ macro channel of banks 0 and 1::
 
 The leaf buffer and the two capture gates it drives are 45 um apart and
 did not move, yet the net carries 85.5 fF, about ten times its length in
-wire. The channels hold the wrapper registers of two banks and the SRAM
-pins on M4, and with M2 at half capacity the router met the channels'
-demand by detours. The detours already showed before repair (hold -160 ps
-against -38 ps in cts-2); the extra hold buffers then crowded the channel
-fences further.
+wire. The first diagnosis blamed the M2 setting, since the detours showed
+before repair (hold -160 ps against -38 ps in cts-2). Run grt-4 repeated the
+stage with the stock setting and failed the same way after repair
+(``grt-4.rst``), so the M2 setting is not the cause; the incremental reroute
+after hold repair is.
 
 4 Fix
 =====
 
 M2 keeps the stock adjustment of 0.25 (``M2_ROUTING_ADJUSTMENT`` stays
-settable), and the next run starts again from the tree database of cts-3.
-The markers on M2 are left to detailed routing's own iterations.
+settable), since half capacity gave no gain at global route. The fix of the
+reroute is described in ``grt-4.rst``.

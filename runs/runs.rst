@@ -28,6 +28,8 @@ route-1          2026-12-25  routing      -29.6       -0.11        +4.7 (FF)  0 
 cts-2            2026-12-25  global rt.   -26.4       -0.23        +1.8 (FF)  0         -           23,744, 60%
 cts-3            2026-12-25  clock tree   -30.6       -1.16        -7.6 (FF)  -         -           23,599, 60%
 grt-3            2026-12-25  global rt.   -1,107.8    -379.5       -410.6     0         -           23,881, 61%
+grt-4            2026-12-25  global rt.   -1,067.5    -231.2       -120.5     0         -           23,832, 60%
+regrt            2026-12-25  global rt.   -622.1      -167.6       -161.7     0         -           23,832, 60%
 ===============  ==========  ===========  ==========  ===========  =========  ========  ==========  ==================
 
 Records: ``first_synthesis.rst`` (synth-trial), ``place-1.rst`` (place-1 and place-2),
@@ -39,5 +41,6 @@ where it was stopped), ``cts-2.rst`` (scan, tree and global route on the
 netlist of place-3), ``signoff-cts-2.rst`` (netlist sign-off checks on the
 cts-2 database), ``scan-2.rst`` (stitching with gated scan outputs), ``grt-3.rst`` (cts-3 and grt-3:
 the tree on the committed scan stage, and global routing with M2 at half
-capacity, which was abandoned). From cts-1 on, timing has propagated clocks and hold is
+capacity, which was abandoned), ``grt-4.rst`` (grt-4 with the stock M2
+setting, and regrt, a full reroute of its repaired database). From cts-1 on, timing has propagated clocks and hold is
 given at FF.
