@@ -27,7 +27,7 @@ described in `runs/` and listed in `runs/runs.rst`.
 | Macro area | at least 9,899 um2 | 9,899.5 um2 | `place-1` |
 | Core, 1.5:1 at 53% utilization | 53% at the floorplan | 243.2 x 162.0 um, 53.5% at the floorplan, 57% placed, 60% at global route | `place-3`, `cts-2` |
 | core_clk setup at SS, placed (func) | WNS no worse than -42 ps (5% of the period) | +10.9 ps, TNS 0 | `place-3`, held by `make check-timing` in CI |
-| core_clk setup at SS, clock tree and global route (func) | met | -26.4 ps (27 endpoints, TNS -0.23 ns) at global route | `cts-2` |
+| core_clk setup at SS, clock tree and global route (func) | met | -30.6 ps after the tree (`cts-3`); -26.4 ps at global route on an earlier pass (`cts-2`); the committed stage now ends at -1,067.5 ps after hold repair (`grt-4`) | `cts-2`, `cts-3`, `grt-4` |
 | Hold at SS and FF, global route | met | +5.0 ps (SS), +1.8 ps (FF) | `cts-2` |
 | cfg_clk setup at SS | met | +166.5 ps at global route, +1,320.6 ps placed | `cts-2`, `place-3` |
 | Shift mode, placed | met | every group met (core_clk +9,174 ps, max_delay +7,831 ps) | `place-3` |
@@ -44,13 +44,15 @@ described in `runs/` and listed in `runs/runs.rst`.
 | Coverage | 90% of lines and branches | 99.2% of lines, 95.5% of branches before exclusions; 100% after | `signoff run --only coverage` |
 | Crossings | every crossing listed | pass (8 items, 87 crossings) on the placed and the stitched databases | `signoff run --only crossings` on `place-3`, `signoff-cts-2` |
 | Early sign-off on the placed database | PARTIAL with no failure | PARTIAL: lock, placement, sdc, constrained, exceptions pass | `make early` on `place-3` |
-| Detailed routing, GDS, IR drop, DRC, LVS, whole sign-off | see the specification | not reached: detailed routing was stopped after its first pass (47,330 markers) on an older netlist | `route-1` |
+| Detailed routing, GDS, IR drop, DRC, LVS, whole sign-off | see the specification | not reached on the committed flow: global routing fails after hold repair (`grt-3`, `grt-4`) | `route-1`, `grt-4` |
 
 ## Status
 
-The block is **not signed off**. The flow reaches global routing on the
-current netlist and no routed database or GDS exists, so no `signoff run` of
-the whole configuration has been made.
+The block is **not signed off**. The committed flow reaches global routing
+on the current netlist, but its last step (hold repair and the reroute after
+it) leaves setup at -1,067.5 ps (`grt-4`), so no routed database or GDS of
+the committed flow exists and no `signoff run` of the whole configuration
+has been made.
 
 Closed:
 
@@ -72,23 +74,25 @@ Closed:
 
 Open:
 
-* Detailed routing has not finished on this design: its first pass on the
-  older netlist left 47,330 markers, 28,000 on M2 (`route-1`). Global routing
-  now gives M2 half its tracks; that has not been run through detailed
-  routing. Fill, GDS, IR drop, DRC, LVS and a whole `signoff run` follow it.
-* Setup after the tree is short by 26 ps at global route (`cts-2`). The root
-  clock gates' enable registers are clocked at the leaves, about 400 ps after
-  the gates, and lane 0's output stage loses 72 ps to skew inside its own
-  gated tree.
+* Global routing: after hold repair, the state-bank channel is congested
+  (271 hold buffers there against 10 in the earlier pass `cts-2`), its clock
+  and read-data nets take detours, and setup falls to -1,067.5 ps (`grt-4`).
+  A full reroute of that database does not cure it (`regrt`, -622.1 ps).
+  Taking half of M2 (`grt-3`) changed nothing. The cause of the difference
+  from `cts-2` is not yet found (`runs/grt-4.rst`).
+* Detailed routing has not finished on the committed flow. Fill, GDS, IR
+  drop, DRC, LVS and a whole `signoff run` follow it.
+* The root clock gates' enable registers are clocked at the leaves, about
+  400 ps after the gates, and lane 0's output stage loses 72 ps to skew
+  inside its own gated tree (`cts-2`).
 * core_clk skew is 314 ps at SS over every sink (80 ps allowed); the root
   clock gates are the earliest sinks. Hold repair after the tree added about
   8,500 buffers, and the chain order ignores the gated groups.
 * `signoff/pending` lists the misses of the project's own scripts. Sign-off's
   own checks have been run only on netlists (`signoff-cts-2`) and on the
   placed database (`make early`).
-* The scan stage now gates `scan_out` with `test_mode` (R19); that change
-  was checked on the stitched database of place-3, not yet through the tree
-  and routing.
+* The scan stage gates `scan_out` with `test_mode` (R19); the tree stage
+  ran on it (`cts-3`), routing has not finished.
 * The cell count is well over the plan's 52,000 (specification, section 8.1,
   gives the reason for four lanes).
 * Four mutants survive for reasons given in `runs/mutants.rst`. The chosen
