@@ -51,9 +51,11 @@ proc legalize_and_reroute {} {
 repair_design
 legalize_and_reroute
 
+# Hold is repaired on the routed database (eco.tcl). Repaired here, its
+# buffers crowded the state-bank channel and the reroute sent that channel's
+# clock and read-data nets on detours (runs grt-4 and grt-5).
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 5 -skip_pin_swap -repair_tns 20
-repair_timing -hold -hold_margin 5 -setup_margin 0
 legalize_and_reroute
 
 # ------------------------------------------------------------------------------

@@ -63,12 +63,34 @@ routing of the same cells. The repaired placement itself, not only the
 incremental router, leaves the state-bank channel congested, and its clock
 and read-data nets take detours around it.
 
-4 Not found
-===========
+4 Open question
+===============
 
 Why the same stage put 27 times as many hold buffers into the state-bank
 channel as in cts-2 is not yet known; the two tree databases differ only by
 the nine scan-output gates and by what tree repair did (setup -30.6 ps after
-the tree here, -108.0 ps in cts-2). The next steps are to compare the two
-tree databases on the ``wdata_q`` clock paths, and to try hold repair after
-detailed routing instead of at global route, where the detours do not exist.
+the tree here, -108.0 ps in cts-2). The two tree databases agree to 0.2 ps on the
+clock paths of ``wdata_q[64]``, ``hamming_word[64]`` and ``rdata[69]``.
+
+5 Trial without hold repair (grt-5)
+===================================
+
+``flow/global_route.tcl`` was run from the same tree database with the hold
+repair left out (a copy of the script, 4 threads), to judge at global route
+whether hold repair is what crowds the channel. The first routing and its
+slack were identical to grt-4's. Setup repair and its legalization moved
+cells 404 um in total (19 buffers joined the fences), the reroute after it
+was short, and the stage finished in about 40 minutes.
+
+==============================  ==========  ==========  ==========  ==========
+Step                            SS setup    SS hold     FF setup    FF hold
+==============================  ==========  ==========  ==========  ==========
+grt-5, after setup repair       -40.7 ps    -131.6 ps   +161.6 ps   -102.0 ps
+==============================  ==========  ==========  ==========  ==========
+
+Setup fails on 40 endpoints (TNS -0.48 ns) against 979 in grt-4, and hold
+fails on 298 endpoints at SS and 658 at FF, the worst on the scan input of
+``u_state_bank_0.rdata[1]``. The global-route stage now repairs setup only,
+and hold is left to the ECO stage on the routed database, whose reroute is
+detailed routing's. That hold repair has not yet been run; it will place
+buffers in the same channel, now on real tracks.
