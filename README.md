@@ -27,7 +27,7 @@ described in `runs/` and listed in `runs/runs.rst`.
 | Macro area | at least 9,899 um2 | 9,899.5 um2 | `place-1` |
 | Core, 1.5:1 at 53% utilization | 53% at the floorplan | 243.2 x 162.0 um, 53.5% at the floorplan, 57% placed, 60% at global route | `place-3`, `cts-2` |
 | core_clk setup at SS, placed (func) | WNS no worse than -42 ps (5% of the period) | +10.9 ps, TNS 0 | `place-3`, held by `make check-timing` in CI |
-| core_clk setup at SS, clock tree and global route (func) | met | -30.6 ps after the tree (`cts-3`); -26.4 ps at global route on an earlier pass (`cts-2`); the committed stage now ends at -1,067.5 ps after hold repair (`grt-4`) | `cts-2`, `cts-3`, `grt-4` |
+| core_clk setup at SS, clock tree and global route (func) | met | -30.6 ps after the tree (`cts-3`); -26.4 ps at global route on an earlier pass (`cts-2`); with hold repair at global route the stage ended at -1,067.5 ps (`grt-4`); the stage now repairs setup only and ends at -40.7 ps on 40 endpoints, hold -131.6 ps (SS) left to the ECO after routing (`grt-5`) | `cts-2`, `cts-3`, `grt-4`, `grt-5` |
 | Hold at SS and FF, global route | met | +5.0 ps (SS), +1.8 ps (FF) | `cts-2` |
 | cfg_clk setup at SS | met | +166.5 ps at global route, +1,320.6 ps placed | `cts-2`, `place-3` |
 | Shift mode, placed | met | every group met (core_clk +9,174 ps, max_delay +7,831 ps) | `place-3` |
@@ -44,15 +44,14 @@ described in `runs/` and listed in `runs/runs.rst`.
 | Coverage | 90% of lines and branches | 99.2% of lines, 95.5% of branches before exclusions; 100% after | `signoff run --only coverage` |
 | Crossings | every crossing listed | pass (8 items, 87 crossings) on the placed and the stitched databases | `signoff run --only crossings` on `place-3`, `signoff-cts-2` |
 | Early sign-off on the placed database | PARTIAL with no failure | PARTIAL: lock, placement, sdc, constrained, exceptions pass | `make early` on `place-3` |
-| Detailed routing, GDS, IR drop, DRC, LVS, whole sign-off | see the specification | not reached on the committed flow: global routing fails after hold repair (`grt-3`, `grt-4`) | `route-1`, `grt-4` |
+| Detailed routing, GDS, IR drop, DRC, LVS, whole sign-off | see the specification | not reached on the committed flow; a trial on the `cts-2` database went from 47,358 to 11,288 markers in two iterations (36 GB) before the session ended | `route-2` |
 
 ## Status
 
 The block is **not signed off**. The committed flow reaches global routing
-on the current netlist, but its last step (hold repair and the reroute after
-it) leaves setup at -1,067.5 ps (`grt-4`), so no routed database or GDS of
-the committed flow exists and no `signoff run` of the whole configuration
-has been made.
+on the current netlist (`grt-5`: setup -40.7 ps, hold left to the ECO after
+routing). No routed database or GDS of the committed flow exists, and no
+`signoff run` of the whole configuration has been made.
 
 Closed:
 
@@ -74,14 +73,18 @@ Closed:
 
 Open:
 
-* Global routing: after hold repair, the state-bank channel is congested
-  (271 hold buffers there against 10 in the earlier pass `cts-2`), its clock
-  and read-data nets take detours, and setup falls to -1,067.5 ps (`grt-4`).
-  A full reroute of that database does not cure it (`regrt`, -622.1 ps).
-  Taking half of M2 (`grt-3`) changed nothing. The cause of the difference
-  from `cts-2` is not yet found (`runs/grt-4.rst`).
-* Detailed routing has not finished on the committed flow. Fill, GDS, IR
-  drop, DRC, LVS and a whole `signoff run` follow it.
+* Hold repair at global route crowded the state-bank channel (271 hold
+  buffers there against 10 in the earlier pass `cts-2`), its clock and
+  read-data nets took detours, and setup fell to -1,067.5 ps (`grt-4`); a
+  full reroute did not cure it (`regrt`) and half of M2 changed nothing
+  (`grt-3`). Global routing now repairs setup only (`grt-5`), and hold
+  (-131.6 ps at SS, -102.0 ps at FF) falls to the ECO stage after detailed
+  routing, which has not yet run. Why `cts-2` escaped is not known
+  (`runs/grt-4.rst`).
+* Detailed routing has not finished on the committed flow; a trial on the
+  `cts-2` database needed 30 to 40 minutes an iteration and 36 GB
+  (`route-2`). Fill, GDS, hand-off views, IR drop, DRC, LVS and a whole
+  `signoff run` follow it.
 * The root clock gates' enable registers are clocked at the leaves, about
   400 ps after the gates, and lane 0's output stage loses 72 ps to skew
   inside its own gated tree (`cts-2`).
