@@ -76,7 +76,8 @@ clock paths of ``wdata_q[64]``, ``hamming_word[64]`` and ``rdata[69]``.
 ===================================
 
 ``flow/global_route.tcl`` was run from the same tree database with the hold
-repair left out (a copy of the script, 4 threads), to judge at global route
+repair left out (a copy of the script, 4 threads, then the committed stage
+through ``make grt`` at 8 threads, which gave the same figures), to judge at global route
 whether hold repair is what crowds the channel. The first routing and its
 slack were identical to grt-4's. Setup repair and its legalization moved
 cells 404 um in total (19 buffers joined the fences), the reroute after it

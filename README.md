@@ -44,7 +44,7 @@ described in `runs/` and listed in `runs/runs.rst`.
 | Coverage | 90% of lines and branches | 99.2% of lines, 95.5% of branches before exclusions; 100% after | `signoff run --only coverage` |
 | Crossings | every crossing listed | pass (8 items, 87 crossings) on the placed and the stitched databases | `signoff run --only crossings` on `place-3`, `signoff-cts-2` |
 | Early sign-off on the placed database | PARTIAL with no failure | PARTIAL: lock, placement, sdc, constrained, exceptions pass | `make early` on `place-3` |
-| Detailed routing, GDS, IR drop, DRC, LVS, whole sign-off | see the specification | not reached on the committed flow; a trial on the `cts-2` database went from 47,358 to 11,288 markers in two iterations (36 GB) before the session ended | `route-2` |
+| Detailed routing, GDS, IR drop, DRC, LVS, whole sign-off | see the specification | not reached on the committed flow; a trial on the `cts-2` database went from 47,358 to 9,681 markers in three iterations (36 GB) before the session ended | `route-2` |
 
 ## Status
 
