@@ -53,7 +53,13 @@ set before [net_pins]
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 0 -skip_pin_swap -repair_tns 100
-repair_timing -hold -hold_margin 3 -setup_margin 0
+# Hold repair may use the kit's delay cells (HB1 to HB4), which the flow
+# otherwise bars with the other *xp* cells. On the global-route database of
+# run grt-5 they mended the same 890 endpoints with 910 cells against 1,699
+# buffers (BUFx2 only), and the 256 read-data registers of state banks 0 and 1
+# that fail lie in the state-bank channel, where cells crowd the routing.
+unset_dont_use [get_lib_cells {HB1xp67_* HB2xp67_* HB3xp67_* HB4xp67_*}]
+repair_timing -hold -hold_margin 5 -setup_margin 0
 puts "eco: [join_channel_fences] buffers joined the channel fences"
 detailed_placement -max_displacement {100 100}
 check_placement -verbose

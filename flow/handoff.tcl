@@ -24,10 +24,15 @@ if {$corner ni {SS FF}} { error "handoff: CORNER must be SS or FF, not $corner" 
 if {$mode ni {func shift}} { error "handoff: MODE must be func or shift, not $mode" }
 
 source $platform/liberty_suppressions.tcl
+# The same five files of each Vt as the flow's corners (corners.tcl); the kit
+# also ships a later SIMPLE view at FF that the flow does not read.
 foreach vt $::env(ASAP7_USE_VT) {
-    set found [lsort [glob -nocomplain $platform/lib/NLDM/asap7sc7p5t_*_${vt}_${corner}_nldm_2*.lib*]]
-    if {[llength $found] != 5} { error "handoff: expected 5 $vt $corner Liberty files, found [llength $found]" }
-    foreach lib $found { read_liberty $lib }
+    foreach part {AO_%s_%s_nldm_211120.lib.gz INVBUF_%s_%s_nldm_220122.lib.gz OA_%s_%s_nldm_211120.lib.gz
+                  SEQ_%s_%s_nldm_220123.lib SIMPLE_%s_%s_nldm_211120.lib.gz} {
+        set lib $platform/lib/NLDM/asap7sc7p5t_[format $part $vt $corner]
+        if {![file exists $lib]} { error "handoff: $lib is missing" }
+        read_liberty $lib
+    }
 }
 # The SRAMs have one view, which serves both corners.
 read_liberty $platform/lib/NLDM/fakeram_256x128.lib
