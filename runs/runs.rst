@@ -32,6 +32,7 @@ grt-4            2026-12-25  global rt.   -1,067.5    -231.2       -120.5     0 
 regrt            2026-12-25  global rt.   -622.1      -167.6       -161.7     0         -           23,832, 60%
 grt-5            2026-12-25  global rt.   -40.7       -0.48        -131.6     0         -           23,668, 60%
 route-2          2026-12-25  routing      -           -            -          -         9,681       cts-2 database
+hold-1           2026-12-25  global rt.   -40.7       -0.57        +3.0 (FF)  -         -           23,760, 60%
 ===============  ==========  ===========  ==========  ===========  =========  ========  ==========  ==================
 
 Records: ``first_synthesis.rst`` (synth-trial), ``place-1.rst`` (place-1 and place-2),
@@ -46,5 +47,7 @@ the tree on the committed scan stage, and global routing with M2 at half
 capacity, which was abandoned), ``grt-4.rst`` (grt-4 with the stock M2
 setting, regrt, a full reroute of its repaired database, and grt-5, global
 route without hold repair), ``route-2.rst`` (detailed routing of cts-2's
-global-route database, stopped after its first three iterations). From cts-1 on, timing has propagated clocks and hold is
+global-route database, stopped after its first three iterations), ``hold-1.rst``
+(hold trials on grt-5's database; the row gives its repair with the delay
+cells, which wrote no database). From cts-1 on, timing has propagated clocks and hold is
 given at FF.

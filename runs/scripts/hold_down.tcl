@@ -1,0 +1,33 @@
+# hold_down.tcl: slack histogram of the paths that start at state banks 0 and 1's read-data registers
+# Analysis of run hold-1 (runs/hold-1.rst); it writes no database. From the project's root:
+#   INPUT_ODB=build/gldpc_decoder/5_1_grt.odb openroad -no_init -no_splash -threads 4 -exit runs/scripts/hold_down.tcl
+# with the flow's environment (PLATFORM_DIR, ASAP7_USE_VT, DONT_USE_CELLS, routing layers, REPORTS, DESIGN) set as the Makefile exports it.
+source [file join [file dirname [info script]] .. .. flow load.tcl]
+source [file join [file dirname [info script]] .. .. flow corners.tcl]
+read_corner_views
+read_db $::env(INPUT_ODB)
+set ::clock_tree_built 1
+read_sdc [file join [file dirname [info script]] .. .. constraints func.sdc]
+set_propagated_clock [all_clocks]
+unset_case_analysis [get_ports scan_enable]
+set_false_path -setup -to [get_pins */SI]
+set_parasitics
+set_wire_rc -clock -layer M5
+estimate_parasitics -global_routing
+foreach b {0 1} {
+  set cks [get_pins "u_state_bank_$b.rdata*/CLK"]
+  puts "bank $b: [llength $cks] rdata clock pins"
+  foreach corner {ss ff} {
+    foreach side {min max} {
+      set hist {}
+      foreach p [find_timing_paths -path_delay $side -scenes $corner -from $cks -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+        set s [expr {[$p slack]*1e12}]
+        set bin [expr {int(floor($s/50.0))*50}]
+        if {$bin > 400} { set bin 400 }
+        dict incr hist $bin
+      }
+      puts "  $corner $side from rdata: [lsort -stride 2 -integer -index 0 $hist]"
+    }
+  }
+  report_checks -path_delay min -scenes ff -from $cks -digits 1 -format full_clock_expanded
+}
