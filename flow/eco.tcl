@@ -19,14 +19,14 @@ unset_dont_use [get_lib_cells {SDFHx2_* SDFHx3_* SDFHx4_*}]
 set block [ord::get_db_block]
 set reports $::env(REPORTS)
 
-read_routed_parasitics $reports/eco_routed.spef
-report_corner_slack "eco: routed"
+# A master's name without its Vt: the kit's LVT, RVT and SLVT cells share
+# their layout, so a swap between them changes no wire.
+proc footprint {master} {
+    regsub {_ASAP7_75t_(L|R|SL)$} [$master getName] {} name
+    return $name
+}
 
-# ------------------------------------------------------------------------------
-# Repair
-# ------------------------------------------------------------------------------
-
-# Each net's pins, with their cells' places and masters, to find what changed
+# Each net's pins, with their cells' places and footprints, to find what changed
 proc net_pins {} {
     set pins {}
     foreach net [[ord::get_db_block] getNets] {
@@ -34,23 +34,72 @@ proc net_pins {} {
         set items {}
         foreach iterm [$net getITerms] {
             set inst [$iterm getInst]
-            lappend items "[$inst getName]/[[$iterm getMTerm] getName] [$inst getLocation] [[$inst getMaster] getName] [$inst getOrient]"
+            lappend items "[$inst getName]/[[$iterm getMTerm] getName] [$inst getLocation] [footprint [$inst getMaster]] [$inst getOrient]"
         }
         dict set pins [$net getName] [lsort $items]
     }
     return $pins
 }
 
+# ------------------------------------------------------------------------------
+# Read-capture clocks of state banks 0 and 1
+# ------------------------------------------------------------------------------
+
+# The read-data registers of state banks 0 and 1 are clocked about 290 ps after
+# their macros at SS (run hold-1): their capture gate hangs on a late leaf and
+# drives a tree of its own. Those 256 registers then miss hold from the macros'
+# outputs, and repair would put their delay cells in the state-bank channel.
+# Each capture gate moves onto the clock net of its bank's macro gate. The
+# paths that start at those registers had 200 ps of hold slack or more at SS
+# and FF, but for the scan links among them, which move with them; in the
+# trial the move left 42 SS misses of 298 (up to -20.7 ps) for repair. The
+# move comes before the parasitics are read, because an edit made after that
+# leaves them inconsistent for repair (EST-0104). The moved nets lose their
+# wires and have none in the extraction; incremental routing then routes them.
+proc move_capture_gates {} {
+    set block [ord::get_db_block]
+    set nets {}
+    foreach bank {0 1} {
+        set capture [$block findInst u_state_bank_$bank.u_capture_gate.u_icg]
+        set macro [$block findInst u_state_bank_$bank.u_macro_gate.u_icg]
+        if {$capture eq "NULL" || $macro eq "NULL"} { error "eco: state bank $bank has no capture or macro gate" }
+        set pin [$capture findITerm CLK]
+        set from [$pin getNet]
+        set to [[$macro findITerm CLK] getNet]
+        if {$from eq $to} continue
+        $pin disconnect
+        $pin connect $to
+        puts "eco: [$capture getName]/CLK moved from [$from getName] to [$to getName]"
+        lappend nets $from $to
+    }
+    foreach net [lsort -unique $nets] {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    }
+    return [llength [lsort -unique $nets]]
+}
+
+set before [net_pins]
+set footprints {}
+foreach inst [$block getInsts] { dict set footprints [$inst getName] [footprint [$inst getMaster]] }
+global_route -start_incremental
+set moved [move_capture_gates]
+
+read_routed_parasitics $reports/eco_routed.spef
+report_corner_slack "eco: routed"
+
+# ------------------------------------------------------------------------------
+# Repair
+# ------------------------------------------------------------------------------
+
 set worst_setup [sta::worst_slack_cmd max]
 set worst_hold [sta::worst_slack_cmd min]
-if {$worst_setup >= 0 && $worst_hold >= 0} {
-    puts "eco: no violation, the routing stays as it is"
+if {$worst_setup >= 0 && $worst_hold >= 0 && $moved == 0} {
+    puts "eco: no violation and no clock moved, the routing stays as it is"
     write_db $::env(OUTPUT_ODB)
     exit
 }
 
-set before [net_pins]
-global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 0 -skip_pin_swap -repair_tns 100
 # Hold repair may use the kit's delay cells (HB1 to HB4), which the flow
@@ -61,7 +110,22 @@ repair_timing -setup -setup_margin 0 -skip_pin_swap -repair_tns 100
 unset_dont_use [get_lib_cells {HB1xp67_* HB2xp67_* HB3xp67_* HB4xp67_*}]
 repair_timing -hold -hold_margin 5 -setup_margin 0
 puts "eco: [join_channel_fences] buffers joined the channel fences"
+# Cells that were there before and kept their footprint are held in place, so
+# that legalization moves only new and resized cells and their nets alone
+# lose their wires. Cells in the channel fences stay free: with them held, the
+# legalizer put some new fence members outside their fence (DPL-0008 in a
+# trial on the global-route database).
+set held {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $footprints $name] || [dict get $footprints $name] ne [footprint [$inst getMaster]]} continue
+    if {[$inst getPlacementStatus] ne "PLACED" || [$inst getGroup] ne "NULL"} continue
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+}
+puts "eco: [llength $held] cells held in place"
 detailed_placement -max_displacement {100 100}
+foreach inst $held { $inst setPlacementStatus PLACED }
 check_placement -verbose
 set after [net_pins]
 

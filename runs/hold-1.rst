@@ -83,9 +83,12 @@ Macro                           Corner  In setup  In hold  Out setup  Out hold
 
 A later macro clock cannot mend banks 0 and 1: at FF their inputs have
 18.5 and 26.0 ps of hold slack against 24.2 and 26.0 ps missing at their
-outputs. An earlier capture clock can: the paths that start at those
-registers have at least 200 ps of hold slack at SS, apart from the scan
-links between the two banks' registers, which move together.
+outputs. An earlier capture clock can. The paths that start at those
+registers have at least 200 ps of hold slack at SS and FF, apart from the
+scan links among the two banks' read registers, which move together
+(``hold_down.tcl``): at SS one scan link to ``u_state_bank_0.wdata_q`` has
+200.9 ps, and at FF the 405 paths into ``u_check_state.g_entry[*].word[*]``
+have 203.9 ps or more.
 
 4 Trials
 ========
