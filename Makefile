@@ -64,7 +64,7 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $@) changed"; fi
 endef
 
-.PHONY: all synth floorplan pdn global-place place timing image early ci-flow ci-checks check-floorplan check-floorplan-cases check-timing check-timing-cases FORCE
+.PHONY: all synth floorplan pdn global-place place timing image image-routed early ci-flow ci-checks check-floorplan check-floorplan-cases check-timing check-timing-cases FORCE
 
 all: place
 
@@ -139,6 +139,7 @@ SCAN_ODB           = $(BUILD)/3_scan.odb
 CTS_ODB            = $(BUILD)/4_cts.odb
 GRT_ODB            = $(BUILD)/5_1_grt.odb
 ROUTE_ODB          = $(BUILD)/5_route.odb
+ECO_PLACED_ODB     = $(BUILD)/5_2_eco_placed.odb
 ECO_ODB            = $(BUILD)/5_2_eco.odb
 FINAL_ODB          = $(BUILD)/6_final.odb
 FINAL_DEF          = $(BUILD)/6_final.def
@@ -197,10 +198,11 @@ $(ROUTE_ODB): $(STAMPS)/route.sha
 # violation it passes the database on unchanged. SPEF_SS and SPEF_FF, where
 # given, name the parasitics to repair on (sign-off's own extraction).
 $(STAMPS)/eco.sha: $(ROUTE_ODB) FORCE
-	$(call stamp,$(ROUTE_ODB) flow/load.tcl flow/corners.tcl flow/extract.tcl flow/eco.tcl constraints/func.sdc constraints/common.sdc $(SPEF_SS) $(SPEF_FF),)
+	$(call stamp,$(ROUTE_ODB) flow/load.tcl flow/corners.tcl flow/extract.tcl flow/eco.tcl flow/eco_route.tcl constraints/func.sdc constraints/common.sdc $(SPEF_SS) $(SPEF_FF),)
 
 $(ECO_ODB): $(STAMPS)/eco.sha
-	INPUT_ODB=$(ROUTE_ODB) OUTPUT_ODB=$@ $(OPENROAD_RUN) flow/eco.tcl 2>&1 | tee $(LOGS)/5_2_eco.log
+	INPUT_ODB=$(ROUTE_ODB) OUTPUT_ODB=$(ECO_PLACED_ODB) $(OPENROAD_RUN) flow/eco.tcl 2>&1 | tee $(LOGS)/5_2_eco.log
+	INPUT_ODB=$(ECO_PLACED_ODB) OUTPUT_ODB=$@ $(OPENROAD_RUN) flow/eco_route.tcl 2>&1 | tee $(LOGS)/5_3_eco_route.log
 
 FINAL_INPUT       ?= $(ECO_ODB)
 
@@ -445,3 +447,9 @@ runs/place.png: $(PLACE_ODB) flow/image.tcl flow/image.py
 	klayout -zz -r flow/image.py -rd boxes=$(BUILD)/place_boxes.txt -rd png=$@
 
 image: runs/place.png
+
+# Picture of the routed GDS (M3 to M7 of the top cell)
+runs/route.png: $(FINAL_GDS) flow/image_routed.py
+	$(KLAYOUT) -zz -r flow/image_routed.py -rd gds=$(FINAL_GDS) -rd png=$@
+
+image-routed: runs/route.png

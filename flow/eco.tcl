@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------------------
-# eco.tcl: timing repair on the routed database, incremental routing
+# eco.tcl: timing repair on the routed database, incremental global routing
 # ------------------------------------------------------------------------------
 
 source [file join [file dirname [info script]] load.tcl]
@@ -142,15 +142,7 @@ dict for {name items} $after {
 puts "eco: $rerouted nets to route again"
 global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt
 
-detailed_route \
-    -output_drc $reports/5_eco_drc.rpt \
-    -droute_end_iter 64 \
-    -verbose 1
-if {![design_is_routed]} { error "eco: some nets are not routed" }
-
-unset -nocomplain ::env(SPEF_SS) ::env(SPEF_FF)
-read_routed_parasitics $reports/eco_repaired.spef
-report_design_area
-report_corner_slack "eco: repaired"
-
+# Detailed routing runs in a session of its own (eco_route.tcl), as in the
+# rest of the flow. In this one, with the timing views and parasitics loaded,
+# it reached 45 GB and stopped with a segmentation fault (run eco-1).
 write_db $::env(OUTPUT_ODB)
