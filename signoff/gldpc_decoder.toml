@@ -69,6 +69,24 @@ modes     = ["shift"]
 input_ns  = [0.0, 1.8]
 output_ns = [0.0, 1.8]
 
+# Scan ports (inserted): the SDC gives them 330 ps in func and 3 ns in shift,
+# against the mean clock arrival. In func the scan outputs are held at 0 by
+# test_mode, so only the inputs carry a budget there.
+[[timing.port]]
+name     = "scan_in*"
+modes    = ["func"]
+input_ns = [0.0, 0.330]
+
+[[timing.port]]
+name      = "scan_in*"
+modes     = ["shift"]
+input_ns  = [0.0, 3.0]
+
+[[timing.port]]
+name      = "scan_out*"
+modes     = ["shift"]
+output_ns = [0.0, 3.0]
+
 [[timing.port]]
 name    = "soft_*"
 driver  = "BUFx4_ASAP7_75t_L"
