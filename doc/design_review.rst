@@ -200,7 +200,12 @@ place-3 and on its stitched netlist (R19), and the sign-off crossings
 check (R9) passes on the placed database of run place-3 and on the stitched
 database of run cts-2. Gate simulation from random starts (R5, R7) passes on
 the synthesized netlist and on the stitched database (run signoff-cts-2).
-Sign-off power and IR drop on a routed layout (R13) have not been run. The chosen seed has no boundary stalls, so the
+On the routed layout of run route-3 (run signoff-1), with each SRAM clock gated
+by its access enable, sign-off power passed at 73.171 mW for the workload and
+static IR drop passed (R13); both are estimates for the macros, whose power
+is only what their Liberty gives. In the same run gate simulation (R5, R7),
+crossings (R9) and the four-state reset simulation on the final netlist
+passed. The chosen seed has no boundary stalls, so the
 stall path of R2 is run only by the decode-core unit test, with stall-heavy
 packages: behavioural lanes under one, and the real lanes under another
 against the reference model's results for that package (11,557 stall cycles

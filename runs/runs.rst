@@ -33,6 +33,8 @@ regrt            2026-12-25  global rt.   -622.1      -167.6       -161.7     0 
 grt-5            2026-12-25  global rt.   -40.7       -0.48        -131.6     0         -           23,668, 60%
 route-2          2026-12-25  routing      -           -            -          -         9,681       cts-2 database
 hold-1           2026-12-25  global rt.   -40.7       -0.57        +3.0 (FF)  -         -           23,760, 60%
+route-3          2026-12-25  routing      -47.6       -1.17        -176.2     -         0           23,668, 60%
+eco-1            2026-12-25  ECO          -47.4       -1.17        -62.0      -         -           no database
 ===============  ==========  ===========  ==========  ===========  =========  ========  ==========  ==================
 
 Records: ``first_synthesis.rst`` (synth-trial), ``place-1.rst`` (place-1 and place-2),
@@ -49,5 +51,9 @@ setting, regrt, a full reroute of its repaired database, and grt-5, global
 route without hold repair), ``route-2.rst`` (detailed routing of cts-2's
 global-route database, stopped after its first three iterations), ``hold-1.rst``
 (hold trials on grt-5's database; the row gives its repair with the delay
-cells, which wrote no database). From cts-1 on, timing has propagated clocks and hold is
+cells, which wrote no database), ``route-3.rst`` (detailed routing of the
+committed flow; its timing figures are sign-off's, run signoff-1, SS hold
+included), ``eco-1.rst`` (the first ECO, whose detailed routing crashed; the
+row gives its extracted figures before repair) and ``signoff-1.rst`` (the
+first whole sign-off run, on route-3's layout). From cts-1 on, timing has propagated clocks and hold is
 given at FF.

@@ -2,17 +2,7 @@
 # Analysis of run hold-1 (runs/hold-1.rst); it writes no database. From the project's root:
 #   INPUT_ODB=build/gldpc_decoder/5_1_grt.odb openroad -no_init -no_splash -threads 4 -exit runs/scripts/hold_retap.tcl
 # with the flow's environment (PLATFORM_DIR, ASAP7_USE_VT, DONT_USE_CELLS, routing layers, REPORTS, DESIGN) set as the Makefile exports it.
-source [file join [file dirname [info script]] .. .. flow load.tcl]
-source [file join [file dirname [info script]] .. .. flow corners.tcl]
-read_corner_views
-read_db $::env(INPUT_ODB)
-set ::clock_tree_built 1
-read_sdc [file join [file dirname [info script]] .. .. constraints func.sdc]
-set_propagated_clock [all_clocks]
-unset_case_analysis [get_ports scan_enable]
-set_false_path -setup -to [get_pins */SI]
-set_parasitics
-set_wire_rc -clock -layer M5
+source [file join [file dirname [info script]] hold_session.tcl]
 set block [ord::get_db_block]
 foreach b {0 1} {
   set cap [$block findInst u_state_bank_$b.u_capture_gate.u_icg]

@@ -7,11 +7,12 @@ seven single-parity layers, a max-log Chase SISO on two extended-Hamming
 layers), and hard decisions with a status word stream out. The block is
 hardened flat on ASAP7 at 1.2 GHz (SS, 0.63 V, 100 C) with eight SRAM macros.
 
-![Placed layout: the macro row along the south edge, lanes and router above](runs/place.png)
+![Routed layout: signal wires on M3 to M7 over the macro row along the south edge](runs/route.png)
 
-The picture is the placed database of run `place-3` (`runs/place-3.rst`):
-standard cells in blue, flip-flops in green, the eight macros in purple and
-the channel regions' cells in orange.
+The picture is the routed GDS of run `route-3` (`runs/route-3.rst`, drawn by
+`make image-routed`): the top cell's shapes on M3 to M7, one colour a layer,
+supply straps on M5 to M7 included. The placed database of run `place-3`
+is drawn in `runs/place.png`.
 
 ## Targets and results
 
@@ -27,31 +28,37 @@ described in `runs/` and listed in `runs/runs.rst`.
 | Macro area | at least 9,899 um2 | 9,899.5 um2 | `place-1` |
 | Core, 1.5:1 at 53% utilization | 53% at the floorplan | 243.2 x 162.0 um, 53.5% at the floorplan, 57% placed, 60% at global route | `place-3`, `cts-2` |
 | core_clk setup at SS, placed (func) | WNS no worse than -42 ps (5% of the period) | +10.9 ps, TNS 0 | `place-3`, held by `make check-timing` in CI |
-| core_clk setup at SS, clock tree and global route (func) | met | -30.6 ps after the tree (`cts-3`); -26.4 ps at global route on an earlier pass (`cts-2`); with hold repair at global route the stage ended at -1,067.5 ps (`grt-4`); the stage now repairs setup only and ends at -40.7 ps on 40 endpoints, hold -131.6 ps (SS) left to the ECO after routing (`grt-5`) | `cts-2`, `cts-3`, `grt-4`, `grt-5` |
-| Hold at SS and FF, global route | met | +5.0 ps (SS), +1.8 ps (FF) | `cts-2` |
+| core_clk setup at SS, clock tree and global route (func) | met | -30.6 ps after the tree (`cts-3`); -26.4 ps at global route on an earlier pass (`cts-2`); with hold repair at global route the stage ended at -1,067.5 ps (`grt-4`); the stage now repairs setup only and ends at -40.7 ps on 40 endpoints (`grt-5`) | `cts-2`, `cts-3`, `grt-4`, `grt-5` |
+| Setup at SS, routed (func and shift) | met | -47.6 ps on 127 of 32,591 endpoints, TNS -1.165 ns, without an ECO | `signoff-1` on `route-3` |
+| Hold, routed | met | -176.2 ps (SS), -159.1 ps (TT), -141.5 ps (FF), 304 to 561 endpoints, without an ECO | `signoff-1` on `route-3` |
+| Hold at SS and FF, global route | met | +5.0 ps (SS), +1.8 ps (FF) on an earlier pass; -131.6 ps (SS), -102.0 ps (FF) on the committed stage, left to the ECO | `cts-2`, `grt-5` |
 | cfg_clk setup at SS | met | +166.5 ps at global route, +1,320.6 ps placed | `cts-2`, `place-3` |
 | Shift mode, placed | met | every group met (core_clk +9,174 ps, max_delay +7,831 ps) | `place-3` |
-| core_clk skew | at most 80 ps | 313.7 ps (SS), 183.7 ps (FF) over every sink, root clock gates included; flops alone 130 ps (SS) on `cts-1`; register spread 212.9 ps (SS) after repair on `cts-2`'s netlist | `scripts/check_skew.tcl` on `cts-1`, `make cts-timing` |
-| SLVT share | at most 35% of cells | 4.8% placed, 5.9% after the tree | `place-3`, `cts-1` (`scripts/check_vt_share.tcl`) |
-| Idle against full-load standard-cell power | at most 15% | 4.7% (1.157 against 24.832 mW, TT, ideal clocks) | `scripts/check_power.py` on `place-3` |
-| Four-state reset simulation (R7) | no control output unknown after reset | passes on the synthesized netlist and on the stitched netlist | `tests/reset/run.sh`, `scan-2` |
-| Scan shift through every chain | no bit lost or inverted | 9 chains pass | `tests/scan/run.sh` on `scan-2` and `cts-1` |
-| Fixed latencies on a netlist | 1 cycle; at most 15 cycles | 1 cycle; 13 cycles (40 rows) | `tests/latency/run.sh` on the synthesized netlist and on `cts-1` |
+| core_clk skew | at most 80 ps | 510.0 ps (SS), 341.8 ps (FF) over every sink on the routed layout; 348.0 ps, 201.9 ps on the tree database; the root clock gates are the earliest sinks | `scripts/check_skew.tcl`, `signoff-1` |
+| SLVT share | at most 35% of cells | 6.4% of the logic cells on the routed layout | `scripts/check_vt_share.tcl`, `signoff-1` |
+| Idle against full-load standard-cell power | at most 15% | 5.4% (2.677 against 49.854 mW, TT) on the routed layout, but the script fails: its activity annotates 84.5% of the switching pins (90% needed); 4.7% on `place-3` | `scripts/check_power.py`, `signoff-1` |
+| Four-state reset simulation (R7) | no control output unknown after reset | passes on the synthesized and on the final netlist | `tests/reset/run.sh`, `signoff-1` |
+| Scan shift through every chain | no bit lost or inverted | 9 chains pass on the routed database | `tests/scan/run.sh`, `signoff-1` |
+| Fixed latencies on a netlist | 1 cycle; at most 15 cycles | 1 cycle; 13 cycles (40 rows) on the routed database | `tests/latency/run.sh`, `signoff-1` |
 | Bench runs | all pass | 12 of 12, 17 s together | `make bench` |
-| Gate simulation | every run from random starts on both netlists | 24 of 24 (synthesized netlist and the stitched tree database) | `signoff-cts-2` |
+| Gate simulation | every run from random starts on both netlists | 24 of 24 (synthesized netlist and route-3's final netlist) | `signoff-1` |
 | Netlist size and structure | at most 1.5 times 104,000 cells; no unlisted latch, loop or unread input | 74,851 logic cells; structure passes with `reg_wdata[30]` listed | `signoff-cts-2` |
 | Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | `signoff run --only bench,mutants` (default draw) |
 | Coverage | 90% of lines and branches | 99.2% of lines, 95.5% of branches before exclusions; 100% after | `signoff run --only coverage` |
 | Crossings | every crossing listed | pass (8 items, 87 crossings) on the placed and the stitched databases | `signoff run --only crossings` on `place-3`, `signoff-cts-2` |
 | Early sign-off on the placed database | PARTIAL with no failure | PARTIAL: lock, placement, sdc, constrained, exceptions pass | `make early` on `place-3` |
-| Detailed routing, GDS, IR drop, DRC, LVS, whole sign-off | see the specification | not reached on the committed flow; a trial on the `cts-2` database went from 47,358 to 9,681 markers in three iterations (36 GB) before the session ended | `route-2` |
+| Detailed routing | no marker | 0 markers after 9 iterations, 896,712 um of wire, 1 h 53 min at 8 threads | `route-3` |
+| DRC, LVS, static IR drop, power | pass | pass (DRC on 85 of 425 windows); power 73.171 mW | `signoff-1` |
+| Whole sign-off | SIGNOFF PASS | SIGNOFF FAIL: rtl, slack, clocks, electrical, sdc, record (23 checks passed) | `signoff-1` |
 
 ## Status
 
-The block is **not signed off**. The committed flow reaches global routing
-on the current netlist (`grt-5`: setup -40.7 ps, hold left to the ECO after
-routing). No routed database or GDS of the committed flow exists, and no
-`signoff run` of the whole configuration has been made.
+The block is **not signed off**. The committed flow reaches a routed layout
+with no marker (`route-3`), fill, GDS and hand-off views. The first whole
+`signoff run` judged that layout without an ECO and ended SIGNOFF FAIL
+(`signoff-1`): setup, hold, slew and port-register skew miss, and `rtl`
+finds no partner for some registers; each miss stands in `signoff/pending`.
+The ECO's first run crashed in detailed routing (`eco-1`).
 
 Closed:
 
@@ -66,36 +73,44 @@ Closed:
   test.
 * Constraints for `func` and `shift`; synthesis, floorplan, grid and
   placement with timing closed at placement and held there by CI.
-* The back-end stages (scan stitching, clock tree, global and detailed
-  routing, ECO, fill, GDS) as scripts and make targets, and the project's own
-  sign-off scripts (`make own-checks`, with `make own-check-cases` running
-  each on its bad inputs).
+* Scan stitching, clock tree, global and detailed routing (0 markers,
+  `route-3`), fill, GDS and hand-off views of the committed flow, and the
+  project's own sign-off scripts (`make own-checks`, with `make
+  own-check-cases` running each on its bad inputs).
+* On the routed layout (`signoff-1`): DRC, LVS, static IR drop, power,
+  grid, routing, placement, macros, equivalence, gate simulation, crossings,
+  the testbench, coverage and mutants pass; so do the scan shift, reset and
+  latency simulations and the SLVT share.
 
 Open:
 
-* Hold repair at global route crowded the state-bank channel (271 hold
-  buffers there against 10 in the earlier pass `cts-2`), its clock and
-  read-data nets took detours, and setup fell to -1,067.5 ps (`grt-4`); a
-  full reroute did not cure it (`regrt`) and half of M2 changed nothing
-  (`grt-3`). Global routing now repairs setup only (`grt-5`), and hold
-  (-131.6 ps at SS, -102.0 ps at FF) falls to the ECO stage after detailed
-  routing, which has not yet run. Why `cts-2` escaped is not known
-  (`runs/grt-4.rst`).
-* Detailed routing has not finished on the committed flow; a trial on the
-  `cts-2` database needed 30 to 40 minutes an iteration and 36 GB
-  (`route-2`). Fill, GDS, hand-off views, IR drop, DRC, LVS and a whole
-  `signoff run` follow it.
-* The root clock gates' enable registers are clocked at the leaves, about
-  400 ps after the gates, and lane 0's output stage loses 72 ps to skew
-  inside its own gated tree (`cts-2`).
-* core_clk skew is 314 ps at SS over every sink (80 ps allowed); the root
-  clock gates are the earliest sinks. Hold repair after the tree added about
-  8,500 buffers, and the chain order ignores the gated groups.
-* `signoff/pending` lists the misses of the project's own scripts. Sign-off's
-  own checks have been run only on netlists (`signoff-cts-2`) and on the
-  placed database (`make early`).
-* The scan stage gates `scan_out` with `test_mode` (R19); the tree stage
-  ran on it (`cts-3`), routing has not finished.
+* The ECO stage (`flow/eco.tcl`, `flow/eco_route.tcl`) has not yet written
+  a database. Its first run moved the read-capture gates of state banks 0
+  and 1 onto their macro gate's leaf (run `hold-1`: those banks' 256
+  read-data registers are clocked about 290 ps after their macros), repaired
+  setup and hold, and crashed in detailed routing, which it ran in the same
+  session with the other wires in place (45 GB). Detailed routing now runs
+  in a session of its own, from the guides with every signal wire removed,
+  and has not yet run (about two hours, as `route-3`).
+* Until then, on route-3's layout: setup -47.6 ps at SS on 127 endpoints,
+  hold -176.2 ps at SS and -141.5 ps at FF, 401 pins over the 0.32 ns slew
+  limit at SS, port registers up to 171.3 ps from the mean clock arrival,
+  and clock slew 127.9 ps at TT on 19 pins (`signoff-1`).
+* `rtl`: synthesis maps small unpacked arrays as memories and names their
+  bits by flat index, so the check finds no partner for 1,119 registers of
+  the RTL and 867 of the netlist, and reports 11,924 registers. Fixing it
+  means a synthesis change and a new pass from synthesis.
+* core_clk skew is 510 ps at SS over every sink on the routed layout (80 ps
+  allowed); the root clock gates are the earliest sinks. Hold repair after
+  the tree added about 8,500 buffers, and the chain order ignores the gated
+  groups. The root clock gates' enable registers are clocked at the leaves,
+  about 400 ps after the gates.
+* The power script fails on the routed layout: its activity annotates
+  84.5% of the switching pins, since it leaves out the buffers the flow
+  added and the flops' scan pins; the ratio it measures is 5.4%.
+* The whole run with the scan ports' budgets listed and `--record` (for
+  `runs/signoff.csv`) is recorded in `runs/signoff-1.rst` when it has
+  finished.
 * The cell count is well over the plan's 52,000 (specification, section 8.1,
   gives the reason for four lanes).
 * Four mutants survive for reasons given in `runs/mutants.rst`. The chosen
