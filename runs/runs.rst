@@ -55,5 +55,6 @@ cells, which wrote no database), ``route-3.rst`` (detailed routing of the
 committed flow; its timing figures are sign-off's, run signoff-1, SS hold
 included), ``eco-1.rst`` (the first ECO, whose detailed routing crashed; the
 row gives its extracted figures before repair) and ``signoff-1.rst`` (the
-first whole sign-off run, on route-3's layout). From cts-1 on, timing has propagated clocks and hold is
+first whole sign-off run, on route-3's layout, and its repeat signoff-2,
+which wrote ``runs/signoff.csv``). From cts-1 on, timing has propagated clocks and hold is
 given at FF.

@@ -94,3 +94,32 @@ latency check          pass     1 cycle and at most 15 cycles
 The pins that the power script's activity leaves out are on buffers that
 the flow added (BUFx2, 24,694 pins) and on the flops' scan pins (SDFHx1,
 15,364).
+
+5 Second run (signoff-2)
+========================
+
+With the scan ports' budgets listed under ``[[timing.port]]`` and the other
+misses in ``signoff/pending``, the whole run was repeated on the same layout
+with ``-j 8 --record``; it took 37 minutes and wrote ``runs/signoff.csv``
+(20 figures, as ``signoff run --record`` writes them). The tool's last line
+was::
+
+    SIGNOFF OPEN gldpc_decoder (not signed off): 24 passed; open: rtl, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+``sdc`` passed (21 of 21 items). The open items' figures equal those of the
+first run.
+
+6 Worst paths and their cause
+=============================
+
+* Setup, -47.6 ps at SS: ``u_check_state.hamming_place[9]`` to
+  ``u_state_bank_0.wdata_q[48]``. The select fans out through two BUFx2
+  stages (21 and 15 loads, 154 ps and 112 ps of slew), and the last gate,
+  an OAI21x1 (``_081302_``), drives 46.8 fF of wire to the bank, 0.35 ns of
+  slew: this is also the one capacitance miss. The buffer at the far end
+  (``wire19152``) takes 266 ps.
+* Hold, -176.2 ps at SS: ``scan_in[5]`` to ``u_state_bank_0.rdata[1]/SI``.
+  The port's minimum input delay is 0, and the register, the head of scan
+  chain 5, is a read-data register of state bank 0, clocked at 588.6 ps
+  against a mean of 417.3 ps at the port registers; the same register is
+  the worst port-register skew.

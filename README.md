@@ -49,15 +49,17 @@ described in `runs/` and listed in `runs/runs.rst`.
 | Early sign-off on the placed database | PARTIAL with no failure | PARTIAL: lock, placement, sdc, constrained, exceptions pass | `make early` on `place-3` |
 | Detailed routing | no marker | 0 markers after 9 iterations, 896,712 um of wire, 1 h 53 min at 8 threads | `route-3` |
 | DRC, LVS, static IR drop, power | pass | pass (DRC on 85 of 425 windows); power 73.171 mW | `signoff-1` |
-| Whole sign-off | SIGNOFF PASS | SIGNOFF FAIL: rtl, slack, clocks, electrical, sdc, record (23 checks passed) | `signoff-1` |
+| Whole sign-off | SIGNOFF PASS | SIGNOFF OPEN: rtl, slack, clocks and electrical open, 24 checks passed; the first run (SIGNOFF FAIL) also failed sdc and record | `signoff-2`, `signoff-1` (`runs/signoff-1.rst`) |
 
 ## Status
 
 The block is **not signed off**. The committed flow reaches a routed layout
-with no marker (`route-3`), fill, GDS and hand-off views. The first whole
-`signoff run` judged that layout without an ECO and ended SIGNOFF FAIL
-(`signoff-1`): setup, hold, slew and port-register skew miss, and `rtl`
-finds no partner for some registers; each miss stands in `signoff/pending`.
+with no marker (`route-3`), fill, GDS and hand-off views. Whole `signoff run`s
+judged that layout without an ECO: the second ended SIGNOFF OPEN
+(`signoff-2`, 24 checks passed), with setup, hold, slew and port-register
+skew missing and `rtl` finding no partner for some registers; each miss
+stands in `signoff/pending`. The first (`signoff-1`) also failed `sdc`,
+since the scan ports had no budget listed, and `record`.
 The ECO's first run crashed in detailed routing (`eco-1`).
 
 Closed:
@@ -108,9 +110,6 @@ Open:
 * The power script fails on the routed layout: its activity annotates
   84.5% of the switching pins, since it leaves out the buffers the flow
   added and the flops' scan pins; the ratio it measures is 5.4%.
-* The whole run with the scan ports' budgets listed and `--record` (for
-  `runs/signoff.csv`) is recorded in `runs/signoff-1.rst` when it has
-  finished.
 * The cell count is well over the plan's 52,000 (specification, section 8.1,
   gives the reason for four lanes).
 * Four mutants survive for reasons given in `runs/mutants.rst`. The chosen
