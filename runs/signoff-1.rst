@@ -123,3 +123,13 @@ first run.
   chain 5, is a read-data register of state bank 0, clocked at 588.6 ps
   against a mean of 417.3 ps at the port registers; the same register is
   the worst port-register skew.
+
+7 Own scripts on bad inputs
+===========================
+
+``make own-check-cases FINAL_INPUT=build/gldpc_decoder/5_route.odb`` ran
+each own script on its planted bad inputs against route-3's layout. The
+skew, Vt-share, reset, scan and latency cases failed as expected. The power
+cases did not run: they use the dump of ``check-power``, which itself fails
+on this layout (84.5% annotation), so the target ended with
+``bad-input runs failed: check-power-cases``.
