@@ -141,6 +141,8 @@ GRT_ODB            = $(BUILD)/5_1_grt.odb
 ROUTE_ODB          = $(BUILD)/5_route.odb
 ECO_PLACED_ODB     = $(BUILD)/5_2_eco_placed.odb
 ECO_ODB            = $(BUILD)/5_2_eco.odb
+ECO_FIX_PLACED_ODB = $(BUILD)/5_4_eco_fix_placed.odb
+ECO_FIX_ODB        = $(BUILD)/5_4_eco_fix.odb
 FINAL_ODB          = $(BUILD)/6_final.odb
 FINAL_DEF          = $(BUILD)/6_final.def
 FINAL_VERILOG      = $(BUILD)/6_final.v
@@ -167,7 +169,7 @@ STREAM_LEFS        = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
                      $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram_32x46.lef
 STREAM_GDS         = $(foreach tag,$(VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
 
-.PHONY: scan cts grt route eco final gds handoff signoff cts-timing final-timing
+.PHONY: scan cts grt route eco eco-fix final gds handoff signoff cts-timing final-timing
 
 $(STAMPS)/scan.sha: $(PLACE_ODB) FORCE
 	$(call stamp,$(PLACE_ODB) flow/load.tcl flow/scan.tcl constraints/func.sdc constraints/common.sdc,)
@@ -204,7 +206,17 @@ $(ECO_ODB): $(STAMPS)/eco.sha
 	INPUT_ODB=$(ROUTE_ODB) OUTPUT_ODB=$(ECO_PLACED_ODB) $(OPENROAD_RUN) flow/eco.tcl 2>&1 | tee $(LOGS)/5_2_eco.log
 	INPUT_ODB=$(ECO_PLACED_ODB) OUTPUT_ODB=$@ $(OPENROAD_RUN) flow/eco_route.tcl 2>&1 | tee $(LOGS)/5_3_eco_route.log
 
-FINAL_INPUT       ?= $(ECO_ODB)
+# A second round of the same repair on the ECO's routed database, for what
+# the first left or its rerouting broke. Its few changed nets are routed with
+# the other wires in place.
+$(STAMPS)/eco_fix.sha: $(ECO_ODB) FORCE
+	$(call stamp,$(ECO_ODB) flow/load.tcl flow/corners.tcl flow/extract.tcl flow/eco.tcl flow/eco_fix_route.tcl constraints/func.sdc constraints/common.sdc,)
+
+$(ECO_FIX_ODB): $(STAMPS)/eco_fix.sha
+	INPUT_ODB=$(ECO_ODB) OUTPUT_ODB=$(ECO_FIX_PLACED_ODB) $(OPENROAD_RUN) flow/eco.tcl 2>&1 | tee $(LOGS)/5_4_eco_fix.log
+	INPUT_ODB=$(ECO_FIX_PLACED_ODB) OUTPUT_ODB=$@ $(OPENROAD_RUN) flow/eco_fix_route.tcl 2>&1 | tee $(LOGS)/5_5_eco_fix_route.log
+
+FINAL_INPUT       ?= $(ECO_FIX_ODB)
 
 $(STAMPS)/final.sha: $(FINAL_INPUT) FORCE
 	$(call stamp,$(FINAL_INPUT) flow/load.tcl flow/final.tcl,vt="$(ASAP7_USE_VT)")
@@ -247,6 +259,7 @@ cts: $(CTS_ODB)
 grt: $(GRT_ODB)
 route: $(ROUTE_ODB)
 eco: $(ECO_ODB)
+eco-fix: $(ECO_FIX_ODB)
 final: $(FINAL_ODB)
 gds: $(FINAL_GDS)
 

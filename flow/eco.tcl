@@ -79,11 +79,56 @@ proc move_capture_gates {} {
     return [llength [lsort -unique $nets]]
 }
 
+# ------------------------------------------------------------------------------
+# Far clock loads
+# ------------------------------------------------------------------------------
+
+# The tree left a few flops 50 um or more from the buffer that clocks them:
+# read-data registers of post banks 0 and 1 at the far end of their channel,
+# and single flops on trunk nets. Their clock pins reached 73 to 128 ps of
+# slew at TT (60 ps allowed, run signoff-1). The far flops of each such net
+# get a buffer of their own at their centroid. Like the gate move, this comes
+# before the parasitics are read, and the nets lose their wires.
+proc split_far_clock_loads {reach} {
+    set block [ord::get_db_block]
+    set count 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        set driver ""
+        foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver $iterm } }
+        if {$driver eq ""} continue
+        lassign [$driver getAvgXY] found driver_x driver_y
+        set far {}
+        set sum_x 0
+        set sum_y 0
+        foreach iterm [$net getITerms] {
+            if {$iterm eq $driver || ![regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]]} continue
+            lassign [$iterm getAvgXY] found x y
+            if {abs($x - $driver_x) + abs($y - $driver_y) <= $reach} continue
+            lappend far [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+            incr sum_x $x
+            incr sum_y $y
+        }
+        if {![llength $far]} continue
+        set wire [$net getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+        set dbu [$block getDbUnitsPerMicron]
+        set location [list [expr {$sum_x / [llength $far] / double($dbu)}] [expr {$sum_y / [llength $far] / double($dbu)}]]
+        set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -load_pins $far \
+            -location $location -buffer_name eco_clock_buffer_${count}_ -net_name eco_clock_net_${count}_]]
+        [[$buffer findITerm Y] getNet] setSigType CLOCK
+        puts "eco: [llength $far] far clock loads of [$net getName] moved behind [$buffer getName] at $location"
+        incr count
+    }
+    return $count
+}
+
 set before [net_pins]
 set footprints {}
 foreach inst [$block getInsts] { dict set footprints [$inst getName] [footprint [$inst getMaster]] }
 global_route -start_incremental
 set moved [move_capture_gates]
+incr moved [split_far_clock_loads [expr {50 * [$block getDbUnitsPerMicron]}]]
 
 read_routed_parasitics $reports/eco_routed.spef
 report_corner_slack "eco: routed"

@@ -323,6 +323,21 @@ def build_simulations(work, netlist, jobs):
     return record, replay
 
 
+def write_simulated_pins(netlist, listing):
+    """Every instance/pin of the simulated netlist, with escapes removed"""
+    if not netlist.exists():
+        raise CheckError(f"no simulated netlist {netlist}")
+    pins = []
+    pattern = re.compile(r"^\s*[A-Za-z0-9_]+\s+(\\\S+|[A-Za-z_][A-Za-z0-9_$]*)\s*\((.*?)\);", re.M | re.S)
+    for match in pattern.finditer(netlist.read_text()):
+        instance = match.group(1).lstrip("\\").replace("\\", "")
+        pins += [f"{instance}/{pin}" for pin in re.findall(r"\.([A-Za-z0-9_]+)\s*\(", match.group(2))]
+    if not pins:
+        raise CheckError(f"no cell instance read from {netlist}")
+    listing.write_text("\n".join(pins) + "\n")
+    return len(pins)
+
+
 def workload_activity(work, record_sim, replay_sim, load_slice_ns, timeout):
     record = work / "workload.ports"
     log = work / "record.log"
@@ -424,8 +439,12 @@ def main():
             if windows.exists() and not (args.load_vcd or args.idle_vcd):
                 spans = json.loads(windows.read_text())
                 say("dumped windows: " + ", ".join(f"{name} {start} to {end} ns" for name, (start, end) in spans.items()))
+            simulated = work / "simulated_pins.txt"
+            count = write_simulated_pins(work / "netlist.v", simulated)
+            say(f"{count} cell pins of the simulated netlist listed in {simulated}")
             environment = dict(os.environ, INPUT_ODB=str(odb), LOAD_VCD=str(load_vcd), IDLE_VCD=str(idle_vcd),
-                               VCD_SCOPE=SCOPE, CORNER=args.corner, PLATFORM_DIR=str(PLATFORM_DIR))
+                               VCD_SCOPE=SCOPE, CORNER=args.corner, PLATFORM_DIR=str(PLATFORM_DIR),
+                               SIMULATED_PINS=str(simulated))
             environment.setdefault("ASAP7_USE_VT", "LVT RVT SLVT")
             environment.setdefault("MIN_ROUTING_LAYER", "M2")
             environment.setdefault("MAX_ROUTING_LAYER", "M7")

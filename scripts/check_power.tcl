@@ -9,9 +9,11 @@
 
 set limit_pct 15.0
 # Pins left without a dump value take activity propagated through their
-# cells (cells added after synthesis, such as repair buffers). Pins held
-# constant (scan enables and tied scan inputs in mission mode) are not
-# counted. Below this share the dump's names did not match the database.
+# cells. Pins held constant (scan enables and tied scan inputs in mission
+# mode) are not counted, nor are pins that the simulated netlist lacks: the
+# cells that the flow added (tree, repair and hold buffers) and the scan pins
+# of the swapped flops. Below this share of the rest, the dump's names did
+# not match the database.
 set least_annotated_pct 90.0
 
 source [file join [file dirname [info script]] .. flow load.tcl]
@@ -68,6 +70,12 @@ puts "power: corner $corner, mode func, $parasitics, $tree"
 # Power per window
 # ------------------------------------------------------------------------------
 
+set simulated [dict create]
+set listing [open $::env(SIMULATED_PINS)]
+while {[gets $listing line] >= 0} { dict set simulated $line 1 }
+close $listing
+if {![dict size $simulated]} { error "check_power: no pin in $::env(SIMULATED_PINS)" }
+
 set failures {}
 set groups {total sequential combinational clock macro pad}
 foreach window {load idle} {
@@ -79,25 +87,38 @@ foreach window {load idle} {
     regexp -line {^vcd\s+(\d+)} $annotation -> annotated
     regexp -line {^unannotated\s+(\d+)} $annotation -> unannotated
     set constant 0
+    set added 0
+    set listed 0
     set propagated {}
     foreach line [split $annotation \n] {
         set name [string trim $line]
-        if {![string match */* $name]} continue
-        set pin [get_pins -quiet $name]
-        if {$pin eq ""} continue
+        if {[string match */* $name]} {
+            set pin [get_pins -quiet $name]
+            if {$pin eq ""} { error "check_power: unannotated pin $name not found" }
+        } elseif {$name ne "" && [set pin [get_ports -quiet $name]] ne ""} {
+            incr listed
+            dict incr propagated port
+            continue
+        } else {
+            continue
+        }
+        incr listed
         if {[sta::pin_sim_logic_value $pin] in {0 1}} {
             incr constant
+        } elseif {![dict exists $simulated [string map {\\ {}} $name]]} {
+            incr added
         } else {
             dict incr propagated [get_property [get_cells -of_objects $pin] ref_name]
         }
     }
-    set pins [expr {$annotated + $unannotated - $constant}]
+    if {$listed != $unannotated} { error "check_power: $unannotated unannotated pins counted, $listed listed" }
+    set pins [expr {$annotated + $unannotated - $constant - $added}]
     set share [expr {$pins ? 100.0 * $annotated / $pins : 0.0}]
-    puts [format "power: %-4s %s, %d of %d switching pins annotated (%.1f%%), %d constant pins apart" \
-        $window [file tail $vcd] $annotated $pins $share $constant]
+    puts [format "power: %-4s %s, %d of %d switching pins of simulated cells annotated (%.1f%%), %d constant pins and %d pins that the simulated netlist lacks apart" \
+        $window [file tail $vcd] $annotated $pins $share $constant $added]
     if {$window eq "load" && [dict size $propagated]} {
         set cells [lsort -stride 2 -index 1 -integer -decreasing $propagated]
-        puts "power: pins left to propagated activity, by cell: [lrange $cells 0 9]"
+        puts "power: pins of simulated cells left to propagated activity, by cell: [lrange $cells 0 9]"
     }
     if {$share < $least_annotated_pct} {
         lappend failures [format "%s dump annotates %.1f%% of the switching pins, at least %.0f%% expected" $window $share $least_annotated_pct]
