@@ -206,15 +206,19 @@ $(ECO_ODB): $(STAMPS)/eco.sha
 	INPUT_ODB=$(ROUTE_ODB) OUTPUT_ODB=$(ECO_PLACED_ODB) $(OPENROAD_RUN) flow/eco.tcl 2>&1 | tee $(LOGS)/5_2_eco.log
 	INPUT_ODB=$(ECO_PLACED_ODB) OUTPUT_ODB=$@ $(OPENROAD_RUN) flow/eco_route.tcl 2>&1 | tee $(LOGS)/5_3_eco_route.log
 
-# A second round of the same repair on the ECO's routed database, for what
-# the first left or its rerouting broke. Its few changed nets are routed with
-# the other wires in place.
-$(STAMPS)/eco_fix.sha: $(ECO_ODB) FORCE
-	$(call stamp,$(ECO_ODB) flow/load.tcl flow/corners.tcl flow/extract.tcl flow/eco.tcl flow/eco_fix_route.tcl constraints/func.sdc constraints/common.sdc,)
+# A second repair round on the ECO's routed database, for what the first
+# left or its rerouting broke, routed again the same way.
+$(STAMPS)/eco_fix_placed.sha: $(ECO_ODB) FORCE
+	$(call stamp,$(ECO_ODB) flow/load.tcl flow/corners.tcl flow/extract.tcl flow/eco_fix.tcl constraints/func.sdc constraints/common.sdc,)
+
+$(ECO_FIX_PLACED_ODB): $(STAMPS)/eco_fix_placed.sha
+	INPUT_ODB=$(ECO_ODB) OUTPUT_ODB=$@ $(OPENROAD_RUN) flow/eco_fix.tcl 2>&1 | tee $(LOGS)/5_4_eco_fix.log
+
+$(STAMPS)/eco_fix.sha: $(ECO_FIX_PLACED_ODB) FORCE
+	$(call stamp,$(ECO_FIX_PLACED_ODB) flow/load.tcl flow/corners.tcl flow/extract.tcl flow/eco_route.tcl constraints/func.sdc constraints/common.sdc,)
 
 $(ECO_FIX_ODB): $(STAMPS)/eco_fix.sha
-	INPUT_ODB=$(ECO_ODB) OUTPUT_ODB=$(ECO_FIX_PLACED_ODB) $(OPENROAD_RUN) flow/eco.tcl 2>&1 | tee $(LOGS)/5_4_eco_fix.log
-	INPUT_ODB=$(ECO_FIX_PLACED_ODB) OUTPUT_ODB=$@ $(OPENROAD_RUN) flow/eco_fix_route.tcl 2>&1 | tee $(LOGS)/5_5_eco_fix_route.log
+	INPUT_ODB=$(ECO_FIX_PLACED_ODB) OUTPUT_ODB=$@ $(OPENROAD_RUN) flow/eco_route.tcl 2>&1 | tee $(LOGS)/5_5_eco_fix_route.log
 
 FINAL_INPUT       ?= $(ECO_FIX_ODB)
 
