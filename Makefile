@@ -77,7 +77,7 @@ SYNTH_PERIOD = $(shell sed -nE 's/.*-period\s+([0-9.]+).*/\1/p' constraints/func
 
 $(STAMPS)/synth.sha: FORCE
 	@test -n "$(RTL_FILES)" || { echo "no RTL listed in $(DESIGN_JSON)"; exit 1; }
-	$(call stamp,$(RTL_FILES) flow/config.mk,period=$(SYNTH_PERIOD) vt="$(ASAP7_USE_VT)" abc_area=$(ABC_AREA) dont_use="$(DONT_USE_CELLS)")
+	$(call stamp,$(RTL_FILES) flow/config.mk flow/map_arrays.tcl,period=$(SYNTH_PERIOD) vt="$(ASAP7_USE_VT)" abc_area=$(ABC_AREA) dont_use="$(DONT_USE_CELLS)")
 
 $(SYNTH_NETLIST): $(STAMPS)/synth.sha
 	@mkdir -p $(LOGS) $(REPORTS)

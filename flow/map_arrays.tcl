@@ -1,0 +1,26 @@
+# ------------------------------------------------------------------------------
+# map_arrays.tcl: RTL registers kept under their names for synthesis
+# ------------------------------------------------------------------------------
+
+# Array words as registers
+# Map each unpacked array here, before synth's memory passes can widen it or
+# fold registers into its ports: each word then keeps the name array[word]
+# that the RTL gives it, and sign-off pairs its bits by name.
+memory_collect
+memory_map
+
+# Loader data bits
+# Bits 4 to 6 of each ld_wdata byte repeat bit 7, the LLR's sign, and
+# opt_merge would fold the four flops into one. Keep them apart so that every
+# RTL bit has a register of its own name.
+select -assert-count 4 loader*/w:ld_wdata {%ci1:+[Q]} {t:$dff} %i
+setattr -set keep 1 loader*/w:ld_wdata {%ci1:+[Q]} {t:$dff} %i
+
+# Hamming layer lookup
+# memory_bmux2rom would make this constant lookup a ROM, and memory_dff would
+# then move fetch_layer's register behind it as a new register fetch_hamming.
+# Map it to muxes here so it stays logic after fetch_layer, as in the RTL.
+# opt_clean first joins the lookup's output to the wire fetch_hamming.
+opt_clean check_state*
+select -assert-count 1 check_state*/w:fetch_hamming %ci1 {t:$bmux} %i
+bmuxmap check_state*/w:fetch_hamming %ci1 {t:$bmux} %i
