@@ -130,6 +130,11 @@ global_route -start_incremental
 set moved [move_capture_gates]
 incr moved [split_far_clock_loads [expr {50 * [$block getDbUnitsPerMicron]}]]
 
+# Nets that repair makes or changes need a source of estimates, set before
+# the SPEF is read. Without one they were timed by wire-load models
+# (EST-0027), and hold repair put delay cells at the head of long nets
+# (run eco-2).
+estimate_parasitics -placement
 read_routed_parasitics $reports/eco_routed.spef
 report_corner_slack "eco: routed"
 
@@ -141,7 +146,8 @@ set worst_setup [sta::worst_slack_cmd max]
 set worst_hold [sta::worst_slack_cmd min]
 if {$worst_setup >= 0 && $worst_hold >= 0 && $moved == 0} {
     puts "eco: no violation and no clock moved, the routing stays as it is"
-    write_db $::env(OUTPUT_ODB)
+    # Extraction has dropped the router's patches from this session's copy.
+    file copy -force $::env(INPUT_ODB) $::env(OUTPUT_ODB)
     exit
 }
 

@@ -55,7 +55,8 @@ set worst_setup [sta::worst_slack_cmd max]
 set worst_hold [sta::worst_slack_cmd min]
 if {$worst_setup >= 0 && $worst_hold >= 0} {
     puts "eco fix: no violation, the routing stays as it is"
-    write_db $::env(OUTPUT_ODB)
+    # Extraction has dropped the router's patches from this session's copy.
+    file copy -force $::env(INPUT_ODB) $::env(OUTPUT_ODB)
     exit
 }
 

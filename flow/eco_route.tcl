@@ -41,6 +41,11 @@ if {$open > 0} {
 }
 if {![design_is_routed]} { error "eco_route: some nets are not routed" }
 
+# The database is written before extraction, which drops the router's patch
+# shapes: written after it, the layout of run eco-fix-1 broke corner spacing
+# and end-of-line rules in 16,182 places, and its GDS failed DRC.
+write_db $::env(OUTPUT_ODB)
+
 set ::clock_tree_built 1
 read_sdc [file join [file dirname [info script]] .. constraints func.sdc]
 set_propagated_clock [all_clocks]
@@ -50,5 +55,3 @@ unset -nocomplain ::env(SPEF_SS) ::env(SPEF_FF)
 read_routed_parasitics $reports/eco_repaired.spef
 report_design_area
 report_corner_slack "eco: repaired"
-
-write_db $::env(OUTPUT_ODB)

@@ -98,5 +98,5 @@ a trial session on this database, ``estimate_parasitics -placement`` ahead of
 
 A second repair round, ``flow/eco_fix.tcl`` (``make eco-fix``), sets the
 estimate source before it reads the SPEF. Its runs are recorded in
-``eco-fix-1.rst``. ``flow/eco.tcl`` keeps the fault for now: changing it
-would redo this run's two hours of routing.
+``eco-fix-1.rst``. ``flow/eco.tcl`` got the same fix after both rounds had
+run, and has not run with it.

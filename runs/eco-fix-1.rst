@@ -70,4 +70,42 @@ dropped.
 4 Routing of attempt 4
 ======================
 
-Not finished at the time of writing.
+``eco_route.tcl`` found 2,247 nets without wires, removed the wires of the
+other 93,593 and routed the whole design from the guides, with a CI run
+beside it::
+
+    [INFO DRT-0199]   Number of violations = 48236.
+    ...
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO DRT-0267] cpu time = 12:03:14, elapsed time = 01:07:45, memory = 32801.89 (MB), peak = 37747.25 (MB)
+    Design area 23913 um^2 61% utilization.
+
+The markers went 48,236, 10,405, 9,391, 610, 77, 8, 7, 4, 4, then 0 in the
+stubborn-tile iterations. The session's own extraction and timing:
+
+=============================  ==========  ==========  ==========  ==========
+core_clk, func                 SS setup    SS hold     FF setup    FF hold
+=============================  ==========  ==========  ==========  ==========
+Repaired, estimated            +0.0 ps     +8.8 ps     +168.2 ps   +5.0 ps
+Routed and extracted           -278.9 ps   +7.1 ps     +147.9 ps   -9.8 ps
+(failing)                      124         0           0           6
+=============================  ==========  ==========  ==========  ==========
+
+5 Diagnosis
+===========
+
+Hold held up through routing; setup did not. The worst path ends at
+``u_state_bank_1.wdata_q[67]``: an OAI21x1 (``_080838_``) drives 48.4 fF
+of wire at 784.6 ps of slew into a chain of wire buffers, the same kind of
+net as the one capacitance miss of run signoff-1 (``_081302_``, 46.8 fF).
+Every net was routed afresh, so each net's wire differs from the one that
+repair saw, and long nets behind weak gates moved most. A repair round can
+only aim at wires that the next routing keeps, which a whole reroute does
+not promise. The next pass must meet setup with margin before detailed
+routing, so that the ECO is small enough to route incrementally in the
+repair session itself, which ``signoff help closing`` reports for a few dozen
+hold buffers.
+
+The database of this run also lacks the router's patch shapes:
+``eco_route.tcl`` extracted before it wrote the database, and extraction
+drops them (run signoff-3). The same holds for eco-2's database.

@@ -35,6 +35,11 @@ route-2          2026-12-25  routing      -           -            -          - 
 hold-1           2026-12-25  global rt.   -40.7       -0.57        +3.0 (FF)  -         -           23,760, 60%
 route-3          2026-12-25  routing      -47.6       -1.17        -176.2     -         0           23,668, 60%
 eco-1            2026-12-25  ECO          -47.4       -1.17        -62.0      -         -           no database
+eco-2            2026-12-25  ECO          -817.4      -70.84       -52.9 (FF) -         0           23,855, 61%
+eco-fix-1        2026-12-25  ECO          -278.9      -6.36        -9.8 (FF)  -         0           23,913, 61%
+signoff-3        2026-12-25  sign-off     -278.9      -6.36        -9.8 (FF)  -         28,960      eco-fix-1 database
+names-1          2026-12-25  placement    -27.2       -0.15        +12.3      -         -           22,377 placed, 57%
+names-2          2026-12-25  placement    +11.5       0            -          -         -           22,568 placed, 57%
 ===============  ==========  ===========  ==========  ===========  =========  ========  ==========  ==================
 
 Records: ``first_synthesis.rst`` (synth-trial), ``place-1.rst`` (place-1 and place-2),
@@ -55,6 +60,11 @@ cells, which wrote no database), ``route-3.rst`` (detailed routing of the
 committed flow; its timing figures are sign-off's, run signoff-1, SS hold
 included), ``eco-1.rst`` (the first ECO, whose detailed routing crashed; the
 row gives its extracted figures before repair) and ``signoff-1.rst`` (the
-first whole sign-off run, on route-3's layout, and its repeat signoff-2,
-which wrote ``runs/signoff.csv``). From cts-1 on, timing has propagated clocks and hold is
+first whole sign-off run, on route-3's layout, and its repeat signoff-2),
+``eco-2.rst`` (the ECO, routed again from the guides; its setup broke on
+delay cells timed by wire-load models), ``eco-fix-1.rst`` (the second
+repair round), ``signoff-3.rst`` (the whole sign-off run on eco-fix-1's
+layout, which wrote ``runs/signoff.csv``) and ``names-1.rst`` (names-1 and
+names-2: synthesis that keeps the RTL's register names, in a build folder
+of its own). From cts-1 on, timing has propagated clocks and hold is
 given at FF.
