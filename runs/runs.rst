@@ -40,6 +40,8 @@ eco-fix-1        2026-12-25  ECO          -278.9      -6.36        -9.8 (FF)  - 
 signoff-3        2026-12-25  sign-off     -278.9      -6.36        -9.8 (FF)  -         28,960      eco-fix-1 database
 names-1          2026-12-25  placement    -27.2       -0.15        +12.3      -         -           22,377 placed, 57%
 names-2          2026-12-25  placement    +11.5       0            -          -         -           22,568 placed, 57%
+cts-4            2026-12-25  clock tree   -17.9       -0.54        -14.2 (FF) -         -           23,781, 60%
+grt-6            2026-12-26  global rt.   -32.2       -0.27        -48.3 (FF) 0         -           23,795, 60%
 ===============  ==========  ===========  ==========  ===========  =========  ========  ==========  ==================
 
 Records: ``first_synthesis.rst`` (synth-trial), ``place-1.rst`` (place-1 and place-2),
@@ -66,5 +68,9 @@ delay cells timed by wire-load models), ``eco-fix-1.rst`` (the second
 repair round), ``signoff-3.rst`` (the whole sign-off run on eco-fix-1's
 layout, which wrote ``runs/signoff.csv``) and ``names-1.rst`` (names-1 and
 names-2: synthesis that keeps the RTL's register names, in a build folder
-of its own). From cts-1 on, timing has propagated clocks and hold is
+of its own). cts-4 and grt-6 are the committed flow's tree and global-route stages on
+that synthesis (one ``make grt``; no record yet): the scan stage ended at
+-0.3 ps, at SS the registers' clock arrivals spread 106.8 ps after the
+tree, and global routing had no overflow, with SS hold -33.4 ps on 144
+endpoints left to the ECO. From cts-1 on, timing has propagated clocks and hold is
 given at FF.
