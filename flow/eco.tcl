@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------------------
-# eco.tcl: timing repair on the routed database, incremental global routing
+# eco.tcl: timing repair on the routed database
 # ------------------------------------------------------------------------------
 
 source [file join [file dirname [info script]] load.tcl]
@@ -55,7 +55,7 @@ proc net_pins {} {
 # trial the move left 42 SS misses of 298 (up to -20.7 ps) for repair. The
 # move comes before the parasitics are read, because an edit made after that
 # leaves them inconsistent for repair (EST-0104). The moved nets lose their
-# wires and have none in the extraction; incremental routing then routes them.
+# wires and have none in the extraction; eco_route.tcl routes them.
 proc move_capture_gates {} {
     set block [ord::get_db_block]
     set nets {}
@@ -219,6 +219,9 @@ proc balance_port_clocks {clock window rounds} {
 set before [net_pins]
 set footprints {}
 foreach inst [$block getInsts] { dict set footprints [$inst getName] [footprint [$inst getMaster]] }
+# The global router follows the edits from here on: on a routed database,
+# swapMaster crashed in the router's addDirtyNet without it (eco_vt.tcl).
+# Its routes are not used.
 global_route -start_incremental
 set moved [move_capture_gates]
 incr moved [split_far_clock_loads [expr {30 * [$block getDbUnitsPerMicron]}]]
@@ -292,8 +295,12 @@ foreach round {1 2} {
 }
 set after [net_pins]
 
-# The router keeps a net's old wires, so every net whose pins changed or
-# moved loses them first.
+# Every net whose pins changed or moved loses its wires, which marks it for
+# eco_route.tcl. The global routing is done there, for the whole design: the
+# incremental global route of the changed nets (global_route -end_incremental)
+# ran on one thread, disabling the macro clock nets' non-default rules one by
+# one, and had not ended after 70 minutes with 17,292 nets (run eco-3) nor
+# after 40 minutes with 11,229 (run eco-4).
 set rerouted 0
 dict for {name items} $after {
     if {[dict exists $before $name] && [dict get $before $name] eq $items} continue
@@ -303,7 +310,6 @@ dict for {name items} $after {
     incr rerouted
 }
 puts "eco: $rerouted nets to route again"
-global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt
 
 # Detailed routing runs in a session of its own (eco_route.tcl), as in the
 # rest of the flow. In this one, with the timing views and parasitics loaded,

@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------------------
-# eco_route.tcl: detailed routing of the nets that the ECO changed
+# eco_route.tcl: routing again after the ECO's repair
 # ------------------------------------------------------------------------------
 
 source [file join [file dirname [info script]] load.tcl]
@@ -11,6 +11,16 @@ set_parasitics
 
 set block [ord::get_db_block]
 set reports $::env(REPORTS)
+set sdc [file join [file dirname [info script]] .. constraints func.sdc]
+
+# The flow's functional constraints, with the scan enable free
+proc read_flow_sdc {} {
+    set ::clock_tree_built 1
+    read_sdc $::sdc
+    set_propagated_clock [all_clocks]
+    unset_case_analysis [get_ports scan_enable]
+    set_false_path -setup -to [get_pins */SI]
+}
 
 # Signal nets with two or more pins and no wire are the ones eco.tcl changed.
 set open 0
@@ -24,8 +34,10 @@ puts "eco_route: $open nets without wires"
 # In run eco-1 the router, run on the repaired database with the other nets'
 # wires in place, assigned tracks for every net's guides again, reached
 # 45 GB and stopped with a segmentation fault after 3,841 "checkConnectivity
-# break" errors. So every signal wire goes, the guides stay, and the whole
-# design is routed again from them (route-3 took 1 h 53 min that way).
+# break" errors. So every signal wire goes and the whole design is routed
+# again: globally, with the adjustments of global_route.tcl, since the
+# incremental global route of the changed nets alone did not end (runs eco-3
+# and eco-4), and then in detail.
 if {$open > 0} {
     set destroyed 0
     foreach net [$block getNets] {
@@ -33,11 +45,27 @@ if {$open > 0} {
         set wire [$net getWire]
         if {$wire ne "NULL"} { odb::dbWire_destroy $wire; incr destroyed }
     }
-    puts "eco_route: wires of $destroyed more nets destroyed; the guides stay"
+    puts "eco_route: wires of $destroyed more nets destroyed"
+    set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTING_ADJUSTMENT)
+    set_global_routing_layer_adjustment M2 $::env(M2_ROUTING_ADJUSTMENT)
+    pin_access
+    global_route -congestion_iterations 50 -congestion_report_file $reports/congestion_eco.rpt -verbose
+    check_antennas -report_file $reports/eco_grt_antennas.rpt
+    # A trial can stop here and judge the repair on global-route parasitics.
+    if {[info exists ::env(ECO_GLOBAL_ONLY)]} {
+        write_db $::env(OUTPUT_ODB)
+        read_flow_sdc
+        estimate_parasitics -global_routing
+        report_corner_slack "eco_route: global route"
+        puts "eco_route: global route only (ECO_GLOBAL_ONLY)"
+        exit
+    }
     detailed_route \
         -output_drc $reports/5_eco_drc.rpt \
+        -drc_report_iter_step 5 \
         -droute_end_iter 64 \
         -verbose 1
+    check_antennas -report_file $reports/eco_drt_antennas.rpt
 }
 if {![design_is_routed]} { error "eco_route: some nets are not routed" }
 
@@ -46,11 +74,7 @@ if {![design_is_routed]} { error "eco_route: some nets are not routed" }
 # and end-of-line rules in 16,182 places, and its GDS failed DRC.
 write_db $::env(OUTPUT_ODB)
 
-set ::clock_tree_built 1
-read_sdc [file join [file dirname [info script]] .. constraints func.sdc]
-set_propagated_clock [all_clocks]
-unset_case_analysis [get_ports scan_enable]
-set_false_path -setup -to [get_pins */SI]
+read_flow_sdc
 unset -nocomplain ::env(SPEF_SS) ::env(SPEF_FF)
 read_routed_parasitics $reports/eco_repaired.spef
 report_design_area
