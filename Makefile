@@ -279,7 +279,7 @@ final-timing: $(REPORTS)/slack_final_func.rpt $(REPORTS)/slack_final_shift.rpt
 # Sign-off and the project's own scripts; the target fails where either does.
 signoff: $(FINAL_GDS) handoff
 	@status=0; \
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) || status=1; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -D build=$(BUILD) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
 
@@ -293,7 +293,7 @@ ci-checks: $(PLACE_ODB)
 	INPUT_ODB=$(PLACE_ODB) $(OPENROAD_RUN) flow/check_layout.tcl 2>&1 | tee $(LOGS)/check_layout.log
 
 early: $(PLACE_ODB)
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(PLACE_ODB)
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -D build=$(BUILD) --early $(PLACE_ODB)
 
 check-floorplan: $(FLOORPLAN_ODB) $(PLACE_ODB)
 	FLOORPLAN_ODB=$(FLOORPLAN_ODB) PLACED_ODB=$(PLACE_ODB) $(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl

@@ -7,11 +7,7 @@ source [file join [file dirname [info script]] corners.tcl]
 source [file join [file dirname [info script]] extract.tcl]
 read_corner_views
 read_db $::env(INPUT_ODB)
-set ::clock_tree_built 1
-read_sdc [file join [file dirname [info script]] .. constraints func.sdc]
-set_propagated_clock [all_clocks]
-unset_case_analysis [get_ports scan_enable]
-set_false_path -setup -to [get_pins */SI]
+read_flow_sdc
 set_parasitics
 set_flow_dont_use
 unset_dont_use [get_lib_cells {SDFHx2_* SDFHx3_* SDFHx4_*}]

@@ -11,16 +11,6 @@ set_parasitics
 
 set block [ord::get_db_block]
 set reports $::env(REPORTS)
-set sdc [file join [file dirname [info script]] .. constraints func.sdc]
-
-# The flow's functional constraints, with the scan enable free
-proc read_flow_sdc {} {
-    set ::clock_tree_built 1
-    read_sdc $::sdc
-    set_propagated_clock [all_clocks]
-    unset_case_analysis [get_ports scan_enable]
-    set_false_path -setup -to [get_pins */SI]
-}
 
 # Signal nets with two or more pins and no wire are the ones eco.tcl changed.
 set open 0

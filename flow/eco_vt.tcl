@@ -54,11 +54,7 @@ if {$step ne "find"} { error "eco_vt: STEP is find or apply, not $step" }
 
 read_corner_views
 read_db $::env(INPUT_ODB)
-set ::clock_tree_built 1
-read_sdc [file join [file dirname [info script]] .. constraints func.sdc]
-set_propagated_clock [all_clocks]
-unset_case_analysis [get_ports scan_enable]
-set_false_path -setup -to [get_pins */SI]
+read_flow_sdc
 set_parasitics
 set_flow_dont_use
 set reports $::env(REPORTS)

@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------------------
-# extract.tcl: parasitics of the routed layout for both corners
+# extract.tcl: constraints and parasitics of the routed layout
 # ------------------------------------------------------------------------------
 
 # OpenRCX keeps what it extracts in the database, and STA reads it only from a
@@ -20,4 +20,16 @@ proc read_routed_parasitics {spef} {
     read_spef -corner ss $spef
     read_spef -corner ff $spef
     puts "parasitics: extracted to $spef, read at ss and ff"
+}
+
+# The functional constraints of the sessions on the routed layout, with the
+# tree built and the scan enable free. The shift paths then count at the
+# functional period too; they shift at 10 ns, so only their hold is repaired.
+set flow_sdc [file join [file dirname [info script]] .. constraints func.sdc]
+proc read_flow_sdc {} {
+    set ::clock_tree_built 1
+    read_sdc $::flow_sdc
+    set_propagated_clock [all_clocks]
+    unset_case_analysis [get_ports scan_enable]
+    set_false_path -setup -to [get_pins */SI]
 }
