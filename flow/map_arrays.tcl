@@ -28,10 +28,16 @@ setattr -set keep 1 loader*/w:source_select* {%ci1:+[Q]} {t:$dff} %i
 # Crossing request flop
 # The handshake's request equals bit 0 of the cfg-side state, and opt_merge
 # drove the request synchronizer from u_cdc.cfg_state[0] instead (crossings
-# check, run signoff-4). The synchronizer keeps a source flop of its own;
-# in a trial synthesis cfg_state[0] then folds into u_cdc.request.
+# check, run signoff-4). The synchronizer keeps a source flop of its own.
+# With the keep on the request alone, cfg_state[0] folded into it, and the
+# rtl check then found 11,764 of 16,085 registers differing on the
+# synthesized netlist (run rtl-1); without the keep it passed (rtl-2). The
+# state register is kept as well, so that neither folds into the other
+# (rtl-3: rtl passes, and crossings passes in func).
 select -assert-count 1 cdc_handshake*/w:request {%ci1:+[Q]} {t:$dff} %i
 setattr -set keep 1 cdc_handshake*/w:request {%ci1:+[Q]} {t:$dff} %i
+select -assert-count 1 cdc_handshake*/w:cfg_state {%ci1:+[Q]} {t:$dff} %i
+setattr -set keep 1 cdc_handshake*/w:cfg_state {%ci1:+[Q]} {t:$dff} %i
 
 # Hamming layer lookup
 # memory_bmux2rom would make this constant lookup a ROM, and memory_dff would
