@@ -12,45 +12,56 @@ Every run of the flow is listed in the next table. Timing is at SS with the
 with placement parasitics and ideal clocks. A dash marks a figure that the
 stage does not produce.
 
-===============  ==========  ===========  ==========  ===========  =========  ========  ==========  ==================
-Run              Date        Stage        WNS (ps)    TNS (ns)     Hold (ps)  Overflow  DRC count   Area (um2)
-===============  ==========  ===========  ==========  ===========  =========  ========  ==========  ==================
-synth-trial      2026-12-24  synthesis    -           -            -          -         -           21,910 (95,459 cells)
-place-1          2026-12-24  placement    -279.1      -40.4        +12.2      -         -           22,307 placed, 57%
-place-2          2026-12-24  placement    -48.2       -1.63        -          -         -           22,285 placed, 57%
-place-2 rerun    2026-12-24  placement    -48.2       -2.04        +12.2      0.099     -           22,380 placed, 57%
-abc-area         2026-12-24  placement    -80.9       -2.69        -          0.100     -           22,412 placed, 57%
-density-0.70     2026-12-24  placement    -113.1      -2.82        -          0.100     -           22,348 placed, 57%
-exp1             2026-12-25  placement    +6.8        0            -          -         -           22,382 placed, 57%
-place-3          2026-12-25  placement    +10.9       0            +12.7      -         -           22,424 placed, 57%
-cts-1            2026-12-25  clock tree   -17.7       -0.45        -0.7 (FF)  -         -           older netlist
-route-1          2026-12-25  routing      -29.6       -0.11        +4.7 (FF)  0         47,330      23,686, 60%
-cts-2            2026-12-25  global rt.   -26.4       -0.23        +1.8 (FF)  0         -           23,744, 60%
-cts-3            2026-12-25  clock tree   -30.6       -1.16        -7.6 (FF)  -         -           23,599, 60%
-grt-3            2026-12-25  global rt.   -1,107.8    -379.5       -410.6     0         -           23,881, 61%
-grt-4            2026-12-25  global rt.   -1,067.5    -231.2       -120.5     0         -           23,832, 60%
-regrt            2026-12-25  global rt.   -622.1      -167.6       -161.7     0         -           23,832, 60%
-grt-5            2026-12-25  global rt.   -40.7       -0.48        -131.6     0         -           23,668, 60%
-route-2          2026-12-25  routing      -           -            -          -         9,681       cts-2 database
-hold-1           2026-12-25  global rt.   -40.7       -0.57        +3.0 (FF)  -         -           23,760, 60%
-route-3          2026-12-25  routing      -47.6       -1.17        -176.2     -         0           23,668, 60%
-eco-1            2026-12-25  ECO          -47.4       -1.17        -62.0      -         -           no database
-eco-2            2026-12-25  ECO          -817.4      -70.84       -52.9 (FF) -         0           23,855, 61%
-eco-fix-1        2026-12-25  ECO          -278.9      -6.36        -9.8 (FF)  -         0           23,913, 61%
-signoff-3        2026-12-25  sign-off     -278.9      -6.36        -9.8 (FF)  -         28,960      eco-fix-1 database
-names-1          2026-12-25  placement    -27.2       -0.15        +12.3      -         -           22,377 placed, 57%
-names-2          2026-12-25  placement    +11.5       0            -          -         -           22,568 placed, 57%
-cts-4            2026-12-25  clock tree   -17.9       -0.54        -14.2 (FF) -         -           23,781, 60%
-grt-6            2026-12-26  global rt.   -32.2       -0.27        -48.3 (FF) 0         -           23,795, 60%
-route-4          2026-12-26  routing      -54.5       -4.02        -52.1 (FF) -         0           23,795, 60%
-eco-3            2026-12-26  ECO          -32.8       -0.36        -8.3 (FF)  -         -           no database
-eco-4            2026-12-26  ECO          -17.1       -0.17        +8.0 (FF)  -         -           no database
-eco-vt-1         2026-12-26  Vt swaps     -4.5        -0.01        -52.1 (FF) -         0           23,795, 60%
-names-3          2026-12-26  synthesis    -           -            -          -         -           20,806 (81,531 cells)
-signoff-4        2026-12-26  sign-off     -4.5        -0.01        -52.1 (FF) -         0           eco-vt-1 database
-signoff-5        2026-12-26  sign-off     -4.5        -0.01        -52.1 (FF) -         0           eco-vt-1 database
-grt-7            2026-12-26  global rt.   -77.1       -0.21        -19.0 (FF) 0         -           23,759, 60%
-===============  ==========  ===========  ==========  ===========  =========  ========  ==========  ==================
+=============  ==========  ==========  ========  ========  ===========  ========  =========  =====================
+Run            Date        Stage       WNS (ps)  TNS (ns)  Hold (ps)    Overflow  DRC count  Area (um2)
+=============  ==========  ==========  ========  ========  ===========  ========  =========  =====================
+synth-trial    2026-12-24  synthesis   -         -         -            -         -          21,910 (95,459 cells)
+place-1        2026-12-24  placement   -279.1    -40.4     +12.2        -         -          22,307 placed, 57%
+place-2        2026-12-24  placement   -48.2     -1.63     -            -         -          22,285 placed, 57%
+place-2 rerun  2026-12-24  placement   -48.2     -2.04     +12.2        0.099     -          22,380 placed, 57%
+abc-area       2026-12-24  placement   -80.9     -2.69     -            0.100     -          22,412 placed, 57%
+density-0.70   2026-12-24  placement   -113.1    -2.82     -            0.100     -          22,348 placed, 57%
+exp1           2026-12-25  placement   +6.8      0         -            -         -          22,382 placed, 57%
+place-3        2026-12-25  placement   +10.9     0         +12.7        -         -          22,424 placed, 57%
+cts-1          2026-12-25  clock tree  -17.7     -0.45     -0.7 (FF)    -         -          older netlist
+route-1        2026-12-25  routing     -29.6     -0.11     +4.7 (FF)    0         47,330     23,686, 60%
+cts-2          2026-12-25  global rt.  -26.4     -0.23     +1.8 (FF)    0         -          23,744, 60%
+cts-3          2026-12-25  clock tree  -30.6     -1.16     -7.6 (FF)    -         -          23,599, 60%
+grt-3          2026-12-25  global rt.  -1,107.8  -379.5    -410.6       0         -          23,881, 61%
+grt-4          2026-12-25  global rt.  -1,067.5  -231.2    -120.5       0         -          23,832, 60%
+regrt          2026-12-25  global rt.  -622.1    -167.6    -161.7       0         -          23,832, 60%
+grt-5          2026-12-25  global rt.  -40.7     -0.48     -131.6       0         -          23,668, 60%
+route-2        2026-12-25  routing     -         -         -            -         9,681      cts-2 database
+hold-1         2026-12-25  global rt.  -40.7     -0.57     +3.0 (FF)    -         -          23,760, 60%
+route-3        2026-12-25  routing     -47.6     -1.17     -176.2       -         0          23,668, 60%
+eco-1          2026-12-25  ECO         -47.4     -1.17     -62.0        -         -          no database
+eco-2          2026-12-25  ECO         -817.4    -70.84    -52.9 (FF)   -         0          23,855, 61%
+eco-fix-1      2026-12-25  ECO         -278.9    -6.36     -9.8 (FF)    -         0          23,913, 61%
+signoff-3      2026-12-25  sign-off    -278.9    -6.36     -9.8 (FF)    -         28,960     eco-fix-1 database
+names-1        2026-12-25  placement   -27.2     -0.15     +12.3        -         -          22,377 placed, 57%
+names-2        2026-12-25  placement   +11.5     0         -            -         -          22,568 placed, 57%
+cts-4          2026-12-25  clock tree  -17.9     -0.54     -14.2 (FF)   -         -          23,781, 60%
+grt-6          2026-12-26  global rt.  -32.2     -0.27     -48.3 (FF)   0         -          23,795, 60%
+route-4        2026-12-26  routing     -54.5     -4.02     -52.1 (FF)   -         0          23,795, 60%
+eco-3          2026-12-26  ECO         -32.8     -0.36     -8.3 (FF)    -         -          no database
+eco-4          2026-12-26  ECO         -17.1     -0.17     +8.0 (FF)    -         -          no database
+eco-vt-1       2026-12-26  Vt swaps    -4.5      -0.01     -52.1 (FF)   -         0          23,795, 60%
+names-3        2026-12-26  synthesis   -         -         -            -         -          20,806 (81,531 cells)
+signoff-4      2026-12-26  sign-off    -4.5      -0.01     -52.1 (FF)   -         0          eco-vt-1 database
+signoff-5      2026-12-26  sign-off    -4.5      -0.01     -52.1 (FF)   -         0          eco-vt-1 database
+grt-7          2026-12-26  global rt.  -77.1     -0.21     -19.0 (FF)   0         -          23,759, 60%
+eco-5          2026-12-26  ECO         -76.2     -2.11     -20.1 (SS)   0         -          no routed database
+names-4        2026-12-26  synthesis   -         -         -            -         -          81,759 cells
+cts-5          2026-12-26  clock tree  -35.4     -3.10     -1.4 (FF)    -         -          23,722, 60%
+grt-8          2026-12-26  global rt.  -20.8     -0.71     -78.8 (SS)   0         -          23,735, 60%
+route-5        2026-12-26  routing     -53.5     -4.02     -109.7 (SS)  -         0          23,735, 60%
+eco-6          2026-12-26  ECO         -250.3    -10.44    -35.0 (SS)   0         0          24,180, 61%
+eco-vt-2       2026-12-26  Vt swaps    +0.0      0         -109.7 (SS)  -         0          92,484 placed, 60%
+signoff-6      2026-12-26  sign-off    +0.0      0         -98.2 (SS)   -         0          eco-vt-2 database
+rtl-1          2026-12-26  rtl check   -         -         -            -         -          names-4 netlist
+rtl-2          2026-12-26  rtl check   -         -         -            -         -          no request keep
+rtl-3          2026-12-26  rtl check   -         -         -            -         -          both keeps
+=============  ==========  ==========  ========  ========  ===========  ========  =========  =====================
 
 Records: ``first_synthesis.rst`` (synth-trial), ``place-1.rst`` (place-1 and place-2),
 ``place-fences.rst`` (the placement method) and ``place-settings.rst`` (abc-area,
@@ -87,6 +98,12 @@ in a build folder of its own at 3 threads (no record): after the tree SS
 setup was -0.3 ps with hold met at both corners, and it left FF hold at
 -19.0 ps on 304 endpoints to the ECO. Its synthesis predates the keep on
 ``u_cdc.request``, so the committed flow's next pass starts again from
-synthesis. Route-4's and eco-vt-1's timing is that of ``flow/eco_vt.tcl``'s
-extraction. From cts-1 on, timing has propagated clocks and hold is
+synthesis. ``route-5.rst`` covers eco-5 (the ECO's full global route, tried on
+route-4's database; its row gives the global-route estimates), names-4 to
+route-5 (the committed flow from synthesis), eco-6 (the ECO on route-5,
+whose row gives its routed figures), eco-vt-2 (Vt swaps on
+route-5's database), signoff-6 and signoff-7 (the whole sign-off runs on
+eco-vt-2's layout) and rtl-1 to rtl-3 (the rtl check on three syntheses).
+Route-4's, route-5's, eco-vt-1's and eco-vt-2's timing is that of
+``flow/eco_vt.tcl``'s extraction. From cts-1 on, timing has propagated clocks and hold is
 given at FF.

@@ -9,8 +9,8 @@ hardened flat on ASAP7 at 1.2 GHz (SS, 0.63 V, 100 C) with eight SRAM macros.
 
 ![Routed layout: signal wires on M3 to M7 over the macro row along the south edge](runs/route.png)
 
-The picture is the routed GDS of run `eco-vt-1`, the layout of sign-off run
-`signoff-4` (`runs/route-4.rst`, drawn by `make image-routed`): the top cell's shapes on M3 to M7, one colour a layer,
+The picture is the routed GDS of run `eco-vt-2`, the layout of sign-off runs
+`signoff-6` and `signoff-7` (`runs/route-5.rst`, drawn by `make image-routed`): the top cell's shapes on M3 to M7, one colour a layer,
 supply straps on M5 to M7 included. The placed database of run `place-3`
 is drawn in `runs/place.png`.
 
@@ -24,51 +24,50 @@ described in `runs/` and listed in `runs/runs.rst`.
 |---|---|---|---|
 | Iteration time ratio (`iteration_cycles * lanes / 36864`) | at most 1.06 | 1.000 (9,216 cycles, 4 lanes) | bench `test=workload`, `make bench` |
 | Worst modelled iteration | at most 4.5% over 9,216 slots | 9,216 slots, 0 stalls (seed 2) | `runs/model.rst` |
-| Placed cells | about 52,000 | 93,655 on the routed layout, 75,788 logic cells; 82,153 synthesized (names-2) | `signoff-4` |
+| Placed cells | about 52,000 | 92,484 on the routed layout, 75,501 logic cells; 81,759 synthesized (`names-4`) | `signoff-6` |
 | Macro area | at least 9,899 um2 | 9,899.5 um2 | `place-1` |
-| Core, 1.5:1 at 53% utilization | 53% at the floorplan | core 244.08 x 162.0 um (39,541 um2) in a die of 248.4 x 166.32 um; 53.5% at the floorplan, 60.2% routed | `place-3`, `signoff-4` |
+| Core, 1.5:1 at 53% utilization | 53% at the floorplan | core 244.08 x 162.0 um (39,541 um2) in a die of 248.4 x 166.32 um; 53.2% at the floorplan, 60.0% routed | `names-4`, `signoff-6` |
 | core_clk setup at SS, placed (func) | WNS no worse than -42 ps (5% of the period) | +11.5 ps with the committed synthesis (`names-2`); +10.9 ps, TNS 0 on the netlist of the routed layout (`place-3`) | `names-2`, `place-3`, held by `make check-timing` in CI |
 | core_clk setup at SS, clock tree and global route (func) | met | -30.6 ps after the tree (`cts-3`); -26.4 ps at global route on an earlier pass (`cts-2`); with hold repair at global route the stage ended at -1,067.5 ps (`grt-4`); the stage now repairs setup only and ends at -40.7 ps on 40 endpoints (`grt-5`) | `cts-2`, `cts-3`, `grt-4`, `grt-5` |
-| Setup at SS, routed (func and shift) | met | -4.5 ps on 2 of 32,955 endpoints after Vt swaps alone (-54.5 ps on 257 before); -278.9 ps after the ECO rounds of an earlier pass | `signoff-4` on `eco-vt-1`, `signoff-3` |
-| Hold, routed | met | -39.4 ps (SS), -48.0 ps (TT), -52.1 ps (FF) on 241, 449 and 933 endpoints, mostly scan links, with no hold ECO; met at SS and TT after the earlier pass's ECO | `signoff-4`, `signoff-3` |
-| Port-register skew and clock-pin slew | within 41.65 ps of the mean; 60 ps at TT | 84.7 ps (SS), 93 of 142 over; 94.7 ps on 30 pins; the ECO's balancing (41.0 to 29.3 ps estimated, `eco-3`) has not reached a routed layout | `signoff-4`, `eco-3` |
+| Setup at SS, routed (func and shift) | met | met at every corner in both modes after 167 Vt swaps alone (-53.5 ps on 308 endpoints before); -250.3 ps on the ECO's routed database (`eco-6`) | `signoff-6` on `eco-vt-2`, `eco-6` |
+| Hold, routed | met | -98.2 ps (SS), -82.6 ps (TT), -73.9 ps (FF) on 13, 69 and 400 endpoints with no hold repair after routing (worst `scan_in[5]` to a chain head); -35.0 ps (SS) and -22.3 ps (FF) on the ECO's routed database | `signoff-6`, `eco-6` |
+| Port-register skew and clock-pin slew | within 41.65 ps of the mean; 60 ps at TT | 110.0 ps (SS), 59 of 142 over; 119.2 ps on 3 pins; the ECO's balancing (48.9 to 32.2 ps on the extraction, `eco-6`) has not reached a signed-off layout | `signoff-6`, `eco-6` |
 | Hold at SS and FF, global route | met | +5.0 ps (SS), +1.8 ps (FF) on an earlier pass; -131.6 ps (SS), -102.0 ps (FF) on the committed stage, left to the ECO | `cts-2`, `grt-5` |
 | cfg_clk setup at SS | met | +166.5 ps at global route, +1,320.6 ps placed | `cts-2`, `place-3` |
 | Shift mode, placed | met | every group met (core_clk +9,174 ps, max_delay +7,831 ps) | `place-3` |
-| core_clk skew | at most 80 ps | 459.6 ps (SS), 292.1 ps (FF) over every sink on the routed layout, flops alone 151.1 ps and 122.3 ps; 371.5 ps, 211.2 ps on the tree database; the root clock gates are the earliest sinks | `scripts/check_skew.tcl`, `signoff-4` |
-| SLVT share | at most 35% of cells | 6.7% of the logic cells on the routed layout | `scripts/check_vt_share.tcl`, `signoff-4` |
-| Idle against full-load standard-cell power | at most 15% | 5.5% (2.740 against 50.093 mW, TT) on the routed layout; 4.7% on `place-3` | `scripts/check_power.py`, `signoff-4` |
-| Four-state reset simulation (R7) | no control output unknown after reset | passes on the synthesized and on the final netlist | `tests/reset/run.sh`, `signoff-4` |
-| Scan shift through every chain | no bit lost or inverted | 9 chains pass on the routed database | `tests/scan/run.sh`, `signoff-4` |
-| Fixed latencies on a netlist | 1 cycle; at most 15 cycles | pass on the routed database | `tests/latency/run.sh`, `signoff-4` |
+| core_clk skew | at most 80 ps | 465.8 ps (SS), 292.3 ps (FF) over every sink on the routed layout, flops alone 184.7 ps and 135.9 ps; 361.6 ps, 205.8 ps on the tree database; the root clock gates are the earliest sinks | `scripts/check_skew.tcl`, `signoff-6` |
+| SLVT share | at most 35% of cells | 6.6% of the logic cells on the routed layout | `scripts/check_vt_share.tcl`, `signoff-6` |
+| Idle against full-load standard-cell power | at most 15% | 5.4% (2.701 against 50.193 mW, TT) on the routed layout; 4.7% on `place-3` | `scripts/check_power.py`, `signoff-6` |
+| Four-state reset simulation (R7) | no control output unknown after reset | passes on the synthesized and on the final netlist | `tests/reset/run.sh`, `signoff-6` |
+| Scan shift through every chain | no bit lost or inverted | 9 chains pass on the routed database | `tests/scan/run.sh`, `signoff-6` |
+| Fixed latencies on a netlist | 1 cycle; at most 15 cycles | time-out (900 s, no output) twice on eco-vt-2's netlist, cause not found; passed on eco-vt-1's | `tests/latency/run.sh`, `signoff-6`, `signoff-4` |
 | Bench runs | all pass | 12 of 12, 17 s together | `make bench` |
-| Gate simulation | every run from random starts on both netlists | 24 of 24 (synthesized netlist and eco-vt-1's final netlist) | `signoff-4` |
-| Netlist size and structure | at most 1.5 times 104,000 cells; no unlisted latch, loop or unread input | 74,851 logic cells; structure passes with `reg_wdata[30]` listed | `signoff-cts-2` |
-| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | `signoff run --only bench,mutants` (default draw) |
-| Coverage | 90% of lines and branches | 99.2% of lines, 95.5% of branches before exclusions; 100% after | `signoff run --only coverage` |
-| Crossings | every crossing listed | fail on eco-vt-1's netlist: synthesis folded `u_cdc.request` into `u_cdc.cfg_state[0]` (1 unlisted crossing); the committed synthesis keeps the flop, not yet routed; passed on the earlier netlists | `signoff-4`, `signoff-3` |
+| Gate simulation | every run from random starts on both netlists | 24 of 24 (synthesized netlist and eco-vt-2's final netlist) | `signoff-6` |
+| Netlist size and structure | at most 1.5 times 104,000 cells; no unlisted latch, loop or unread input | 81,759 synthesized cells, 75,501 logic cells on the final netlist; size and structure pass | `signoff-6` |
+| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 (93.3%, 90%) | `signoff-6` (default draw) |
+| Coverage | 90% of lines and branches | 99.2% of lines, 95.5% of branches before exclusions; 100% after | `signoff run --only coverage`, `signoff-6` |
+| Crossings | every crossing listed | pass on eco-vt-2's netlist, whose synthesis keeps `u_cdc.request` (signoff-6 failed only on the old pending row); failed on eco-vt-1's | `signoff-6`, `signoff-4` |
 | Early sign-off on the placed database | PARTIAL with no failure | PARTIAL: lock, placement, sdc, constrained, exceptions pass | `make early` on `place-3` |
-| Detailed routing | no marker | 0 markers, 1 h 15 min at 12 threads, 37.7 GB | `route-4` |
-| Register names against the RTL (`rtl`) | every register proved | 512 of 16,204 differ on the layout's netlist (all `u_loader.ld_wdata`, cause found); 16,212 of 16,218 proved, 6 undecided, on a trial netlist with the fix | `signoff-4`, `names-3` |
-| DRC, LVS | pass | pass on eco-vt-1's GDS (0 markers in 85 of 425 windows; every database wire in the GDS) | `signoff-4` |
-| Routing rules | pass | pass, 0 markers | `signoff-4` |
-| Static IR drop, power | pass | pass; 9.7 mV (1.39%), power 73.414 mW | `signoff-4` |
-| Slew and capacitance | Liberty's and the SDC's limits | slew over 0.32 ns on 345 pins at SS (worst 0.569 ns; scan enable pins 0.532 ns); capacitance met | `signoff-4` |
+| Detailed routing | no marker | 0 markers, 1 h 19 min at 12 threads, 37.1 GB | `route-5` |
+| Register names against the RTL (`rtl`) | every register proved | 11,766 of 16,087 differ on eco-vt-2's netlist; cause found (the keep on `u_cdc.request` alone folds `u_cdc.cfg_state[0]` into it); the committed synthesis keeps both, and its netlist passes before placement | `signoff-6`, `rtl-1` to `rtl-3` |
+| DRC, LVS | pass | pass on eco-vt-2's GDS (0 markers in 85 of 425 windows; every database wire in the GDS) | `signoff-6` |
+| Routing rules | pass | pass, 0 markers | `signoff-6` |
+| Static IR drop, power | pass | pass; 9.8 mV (1.41%), power 73.471 mW | `signoff-6` |
+| Slew and capacitance | Liberty's and the SDC's limits | slew over 0.32 ns on 505 pins at SS (worst 0.789 ns); capacitance 46.47 fF on 1 pin (46.08 fF allowed); no repair after routing | `signoff-6` |
 | Whole sign-off | SIGNOFF PASS | SIGNOFF OPEN: 24 checks passed; rtl, crossings, slack, clocks and electrical open, each in `signoff/pending`; signoff-4 before the pending update ended SIGNOFF FAIL | `signoff-5`, `signoff-4` (`runs/signoff-4.rst`) |
 
 ## Status
 
-The block is **not signed off**. This pass routed the design on the
-synthesis with the RTL's register names (`route-4`, 0 markers). Its ECO
-(`eco-3`) repaired hold and balanced the port registers' clocks on the
-routed parasitics, but its incremental global route of 17,292 changed nets
-had not ended after 70 minutes and was stopped. The layout that was signed
-off is `route-4` with 185 Vt swaps (`eco-vt-1`), which take setup from
--54.5 to -4.5 ps without changing a wire. The whole `signoff run` on it
-(`signoff-4`) ended SIGNOFF FAIL, with routing, DRC and LVS failing only on
-pending rows of the earlier layout. With the pending list updated, the
-repeat run (`signoff-5`) ended SIGNOFF OPEN: every miss stands in
-`signoff/pending` with its figure.
+The block is **not signed off**. This pass ran the committed flow from
+synthesis (`names-4`, which keeps the loader's source selects and the
+handshake's request flop) to routing (`route-5`, 0 markers). Its ECO
+(`eco-6`) ran to the end with the new full global route and routed with
+0 markers, but setup fell to -250.3 ps (hold -35.0 ps at SS, -22.3 ps at
+FF on its extraction), so the layout that was signed off is
+`route-5` with 167 Vt swaps (`eco-vt-2`), which meet setup without changing
+a wire. The whole `signoff run` on it (`signoff-6`) ended SIGNOFF FAIL on
+the `crossings` row of the old layout alone, which now passes; with the
+pending list updated, the repeat run is `signoff-7`.
 
 Closed:
 
@@ -87,39 +86,44 @@ Closed:
   fill, GDS and hand-off views of the committed flow, and the project's own
   sign-off scripts (`make own-checks`, with `make own-check-cases` running
   each on its bad inputs).
-* On eco-vt-1's layout (`signoff-4`): routing rules, DRC, LVS, IR drop,
-  power, grid, placement, macros, equivalence, gate simulation, the
-  testbench, coverage and mutants pass; so do the power ratio, the scan
-  shift, reset and latency simulations and the SLVT share. Capacitance is
-  met.
-* The DEF-to-GDS stream keeps every routed wire: KLayout's reader gave a
-  run of points the last point's extension, which lost 17 M2 pieces on
-  eco-fix-1's layout, so `flow/gds.py` splits such wires first.
-* Synthesis keeps the RTL's register names, the loader's 24 source-select
-  flops and the handshake's request flop. The last two are committed after
-  this pass's layout was made.
+* On eco-vt-2's layout (`signoff-6`): setup at every corner in both modes,
+  crossings, routing rules, DRC, LVS, IR drop, power, grid, placement,
+  macros, equivalence, gate simulation, the testbench, coverage and mutants
+  pass; so does the SLVT share.
+* The ECO's global route no longer stalls: `flow/eco_route.tcl` routes the
+  whole design again, globally in 1 to 3 minutes with no overflow (`eco-5`,
+  `eco-6`), then in detail.
 
 Open:
 
-* Hold: -52.1 ps at FF on 933 endpoints, mostly scan links into SI pins,
-  because the ECO did not complete. Its incremental global route stalled
-  both with a hold margin of 15 ps (`eco-3`, 17,292 nets) and with 8 ps
-  (`eco-4`, 11,229 nets, hold met on estimates). A full global route after
-  the repair, in place of the incremental one, has not been tried.
-* Setup: -4.5 ps at SS on 2 endpoints.
-* Port-register skew 84.7 ps at SS (41.65 ps allowed) and clock-pin slew
-  94.7 ps at TT on 30 pins. The ECO's balancing and far-load buffers have
-  not reached a routed layout.
-* Slew over 0.32 ns on 345 pins at SS, among them the scan enable's
-  pins, with no repair after routing.
-* `crossings` and `rtl` fail on this layout's netlist for the two synthesis
-  causes above. Both are fixed in the committed synthesis (trial netlist:
-  16,212 of 16,218 registers proved, 6 undecided), which has not been placed
-  and routed.
-* core_clk skew is 459.6 ps at SS over every sink (80 ps allowed); the root
-  clock gates are the earliest sinks, and the flops alone spread 151.1 ps.
-  The chain order of the hold buffers after the tree ignores the gated
-  groups.
+* Hold: -98.2 ps at SS and -73.9 ps at FF on 13 and 400 endpoints of
+  eco-vt-2's layout, which had no hold repair after routing. The ECO
+  repairs most of it (-35.0 ps at SS and -22.3 ps at FF on 3 and 87
+  endpoints once routed; after its global route the misses were mostly
+  scan links that routing moved below the 8 ps margin), but its setup
+  broke.
+* The ECO's setup: legalization moved repair cells up to 83 um, and the
+  worst net after its global route is an OAI21x1 driving 70 um of
+  `state_wdata[23]` to three wire buffers that stand beside the flop
+  (`runs/route-5.rst`, section 5).
+* Port-register skew 110.0 ps at SS (41.65 ps allowed) and clock-pin slew
+  119.2 ps at TT on 3 pins; slew over 0.32 ns on 505 pins at SS and one pin
+  0.4 fF over its capacitance limit. The ECO's balancing, far-load buffers
+  and repair have not reached a signed-off layout.
+* `rtl` fails on the names-4 netlist: 11,766 of 16,087 registers differ,
+  and 154 RTL registers find no partner. The synthesized netlist alone
+  gives the same (`rtl-1`). The cause is the keep on `u_cdc.request` alone,
+  which folds `u_cdc.cfg_state[0]` into it: without that keep the check
+  passes (`rtl-2`). The committed synthesis keeps both registers; its
+  netlist passes `rtl`, and `crossings` in `func`, before placement
+  (`rtl-3`). It has not been placed or routed.
+* The fixed-latency simulation (`tests/latency/run.sh`) timed out twice
+  on eco-vt-2's netlist, printing nothing, while eco-vt-1's netlist passed
+  in 2 min 57 s beside the same runs. The lane registers that it probes
+  are among those that `rtl` could not pair on this netlist. The cause is
+  not found.
+* core_clk skew is 465.8 ps at SS over every sink (80 ps allowed); the root
+  clock gates are the earliest sinks, and the flops alone spread 184.7 ps.
 * The cell count is well over the plan's 52,000 (specification, section 8.1,
   gives the reason for four lanes).
 * Four mutants survive for reasons given in `runs/mutants.rst`. The chosen
