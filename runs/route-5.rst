@@ -166,6 +166,15 @@ Figures: power 73.471 mW, IR drop 9.8 mV (1.41%), 92,484 placed cells,
 60.0% utilization, 893,483 um of wire, 0 DRC markers in the windows drawn.
 ``--record`` rewrote ``runs/signoff.csv``.
 
+With the pending list updated from these figures (the crossings row
+removed), signoff-7 repeated the whole run on the same layout at 3
+threads, without ``--record``, in 82 minutes::
+
+    SIGNOFF OPEN gldpc_decoder (not signed off): 25 passed; open: rtl, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its failing items are signoff-6's, and its record check compared 22
+figures with those signoff-6 wrote (``runs/excerpts/signoff-7_verdict.txt``).
+
 The project's own scripts on this layout (a copy of ``make own-checks``'
 commands for the build folder): SLVT share 6.6% of the logic cells (pass);
 core_clk skew 465.8 ps at SS and 292.3 ps at FF (fail; 361.6 and 205.8 ps

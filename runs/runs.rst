@@ -61,6 +61,7 @@ signoff-6      2026-12-26  sign-off    +0.0      0         -98.2 (SS)   -       
 rtl-1          2026-12-26  rtl check   -         -         -            -         -          names-4 netlist
 rtl-2          2026-12-26  rtl check   -         -         -            -         -          no request keep
 rtl-3          2026-12-26  rtl check   -         -         -            -         -          both keeps
+signoff-7      2026-12-26  sign-off    +0.0      0         -98.2 (SS)   -         0          eco-vt-2 database
 =============  ==========  ==========  ========  ========  ===========  ========  =========  =====================
 
 Records: ``first_synthesis.rst`` (synth-trial), ``place-1.rst`` (place-1 and place-2),

@@ -54,7 +54,7 @@ described in `runs/` and listed in `runs/runs.rst`.
 | Routing rules | pass | pass, 0 markers | `signoff-6` |
 | Static IR drop, power | pass | pass; 9.8 mV (1.41%), power 73.471 mW | `signoff-6` |
 | Slew and capacitance | Liberty's and the SDC's limits | slew over 0.32 ns on 505 pins at SS (worst 0.789 ns); capacitance 46.47 fF on 1 pin (46.08 fF allowed); no repair after routing | `signoff-6` |
-| Whole sign-off | SIGNOFF PASS | SIGNOFF OPEN: 24 checks passed; rtl, crossings, slack, clocks and electrical open, each in `signoff/pending`; signoff-4 before the pending update ended SIGNOFF FAIL | `signoff-5`, `signoff-4` (`runs/signoff-4.rst`) |
+| Whole sign-off | SIGNOFF PASS | SIGNOFF OPEN: 25 checks passed; rtl, slack, clocks and electrical open, each in `signoff/pending`; signoff-6 before the pending update ended SIGNOFF FAIL on the old crossings row alone | `signoff-7`, `signoff-6` (`runs/route-5.rst`) |
 
 ## Status
 
@@ -66,8 +66,9 @@ handshake's request flop) to routing (`route-5`, 0 markers). Its ECO
 FF on its extraction), so the layout that was signed off is
 `route-5` with 167 Vt swaps (`eco-vt-2`), which meet setup without changing
 a wire. The whole `signoff run` on it (`signoff-6`) ended SIGNOFF FAIL on
-the `crossings` row of the old layout alone, which now passes; with the
-pending list updated, the repeat run is `signoff-7`.
+the `crossings` row of the old layout alone, which now passes. With the
+pending list updated, the repeat run (`signoff-7`) ended SIGNOFF OPEN:
+every miss stands in `signoff/pending` with its figure.
 
 Closed:
 
