@@ -147,6 +147,7 @@ FINAL_DEF          = $(BUILD)/6_final.def
 FINAL_VERILOG      = $(BUILD)/6_final.v
 FINAL_GDS          = $(BUILD)/6_final.gds
 SCAN_CHAINS        = $(BUILD)/scan_chains.txt
+SCAN_CHAINS_PLACED = $(BUILD)/scan_chains_placed.txt
 KLAYOUT           ?= klayout
 
 # Global-route capacity taken off M2 to M7, and off M2 alone
@@ -175,16 +176,16 @@ $(STAMPS)/scan.sha: $(PLACE_ODB) FORCE
 
 $(SCAN_ODB): $(STAMPS)/scan.sha
 	@mkdir -p $(LOGS)
-	INPUT_ODB=$(PLACE_ODB) OUTPUT_ODB=$@ SCAN_CHAINS=$(SCAN_CHAINS) $(OPENROAD_RUN) flow/scan.tcl 2>&1 | tee $(LOGS)/3_scan.log
+	INPUT_ODB=$(PLACE_ODB) OUTPUT_ODB=$@ SCAN_CHAINS=$(SCAN_CHAINS_PLACED) $(OPENROAD_RUN) flow/scan.tcl 2>&1 | tee $(LOGS)/3_scan.log
 
 $(STAMPS)/cts.sha: $(SCAN_ODB) FORCE
-	$(call stamp,$(SCAN_ODB) flow/load.tcl flow/corners.tcl flow/balance.tcl flow/cts.tcl constraints/func.sdc constraints/common.sdc,)
+	$(call stamp,$(SCAN_ODB) flow/load.tcl flow/corners.tcl flow/balance.tcl flow/scan_order.tcl flow/cts.tcl constraints/func.sdc constraints/common.sdc,)
 
 $(CTS_ODB): $(STAMPS)/cts.sha
-	INPUT_ODB=$(SCAN_ODB) OUTPUT_ODB=$@ $(OPENROAD_RUN) flow/cts.tcl 2>&1 | tee $(LOGS)/4_cts.log
+	INPUT_ODB=$(SCAN_ODB) OUTPUT_ODB=$@ SCAN_CHAINS=$(SCAN_CHAINS_PLACED) SCAN_CHAINS_OUT=$(SCAN_CHAINS) $(OPENROAD_RUN) flow/cts.tcl 2>&1 | tee $(LOGS)/4_cts.log
 
 $(STAMPS)/grt.sha: $(CTS_ODB) FORCE
-	$(call stamp,$(CTS_ODB) flow/load.tcl flow/corners.tcl flow/global_route.tcl constraints/func.sdc constraints/common.sdc,adjustment=$(ROUTING_ADJUSTMENT) m2=$(M2_ROUTING_ADJUSTMENT) layers=$(MIN_ROUTING_LAYER)-$(MAX_ROUTING_LAYER))
+	$(call stamp,$(CTS_ODB) flow/load.tcl flow/corners.tcl flow/balance.tcl flow/global_route.tcl constraints/func.sdc constraints/common.sdc,adjustment=$(ROUTING_ADJUSTMENT) m2=$(M2_ROUTING_ADJUSTMENT) layers=$(MIN_ROUTING_LAYER)-$(MAX_ROUTING_LAYER))
 
 $(GRT_ODB): $(STAMPS)/grt.sha
 	INPUT_ODB=$(CTS_ODB) OUTPUT_ODB=$@ $(OPENROAD_RUN) flow/global_route.tcl 2>&1 | tee $(LOGS)/5_1_grt.log
@@ -199,7 +200,7 @@ $(ROUTE_ODB): $(STAMPS)/route.sha
 # violation it passes the database on unchanged. SPEF_SS and SPEF_FF, where
 # given, name the parasitics to repair on (sign-off's own extraction).
 $(STAMPS)/eco.sha: $(ROUTE_ODB) FORCE
-	$(call stamp,$(ROUTE_ODB) flow/load.tcl flow/corners.tcl flow/extract.tcl flow/eco.tcl flow/eco_route.tcl constraints/func.sdc constraints/common.sdc $(SPEF_SS) $(SPEF_FF),)
+	$(call stamp,$(ROUTE_ODB) flow/load.tcl flow/corners.tcl flow/extract.tcl flow/balance.tcl flow/eco.tcl flow/eco_route.tcl constraints/func.sdc constraints/common.sdc $(SPEF_SS) $(SPEF_FF),)
 
 $(ECO_ODB): $(STAMPS)/eco.sha
 	INPUT_ODB=$(ROUTE_ODB) OUTPUT_ODB=$(ECO_PLACED_ODB) $(OPENROAD_RUN) flow/eco.tcl 2>&1 | tee $(LOGS)/5_2_eco.log

@@ -43,11 +43,30 @@ proc report_corner_slack {label} {
 
 # A buffer whose loads all lie in one channel (or, for one that drives only
 # SRAM pins, whose driver does) joins that channel's fence, so that
-# legalization keeps it beside them. Clock and hold buffers come here.
+# legalization keeps it beside them. Clock and hold buffers come here. Other
+# than a clock buffer, only a buffer that stands within 2 um of the fence
+# joins: one farther out is a repeater on the way to the channel. When every
+# such buffer joined, the legalization after this pass's tree moved 925 cells
+# more than 10 um, the farthest of them buffers carried into their fences
+# (scan_in_5's input buffer 148 um, placement repeaters 116 um), and setup
+# TNS at SS went from -52.6 ns to -134.3 ns (cts-6). Clock buffers join
+# wherever the tree put them: kept out, the legalizer moved some 72 um from
+# their registers in the channel.
+proc fence_box {group} {
+    set region [$group getRegion]
+    if {$region eq "NULL"} { return "" }
+    set box [lindex [$region getBoundaries] 0]
+    return [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+
 proc join_channel_fences {} {
     set joined 0
+    set slack [expr {2 * [[ord::get_db_block] getDbUnitsPerMicron]}]
     foreach inst [[ord::get_db_block] getInsts] {
         if {[$inst getGroup] ne "NULL" || ![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} continue
+        # A fixed cell (the tree's, once legalized) stays as it is: joined
+        # where it stands outside its fence, it fails the region check.
+        if {[$inst getPlacementStatus] ne "PLACED"} continue
         set output [$inst findITerm Y]
         if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
         set loads {}
@@ -68,7 +87,13 @@ proc join_channel_fences {} {
             }
         }
         if {[dict size $loads] == 1 && [lindex [dict keys $loads] 0] ne ""} {
-            [lindex [dict values $loads] 0] addInst $inst
+            set group [lindex [dict values $loads] 0]
+            set box [fence_box $group]
+            if {$box eq ""} continue
+            lassign $box x0 y0 x1 y1
+            lassign [$inst getLocation] x y
+            if {[[$output getNet] getSigType] ne "CLOCK" && ($x < $x0 - $slack || $x > $x1 + $slack || $y < $y0 - $slack || $y > $y1 + $slack)} continue
+            $group addInst $inst
             incr joined
         }
     }

@@ -5,6 +5,7 @@
 source [file join [file dirname [info script]] load.tcl]
 source [file join [file dirname [info script]] corners.tcl]
 source [file join [file dirname [info script]] balance.tcl]
+source [file join [file dirname [info script]] scan_order.tcl]
 read_corner_views
 read_db $::env(INPUT_ODB)
 set sdc [file join [file dirname [info script]] .. constraints func.sdc]
@@ -42,6 +43,39 @@ clock_tree_synthesis \
 
 foreach {pin net} $macro_clocks { $pin connect $net }
 
+# A clock gate drives its tree's first buffer, and the tree builder may put
+# that buffer far from the gate: in run cts-t1 (on route-5's placement), the
+# root buffer of post bank 3's read-capture tree stood 80 um from its
+# ICGx2, whose output then rose in 141 ps and 104.5 ps, and the registers
+# below it launched 90 ps after the mean (setup -206.5 ps after repair).
+# Such a gate gets a BUFx12f of its own beside it.
+proc buffer_far_gate_outputs {reach} {
+    set block [ord::get_db_block]
+    set count 0
+    foreach inst [$block getInsts] {
+        if {![string match ICG* [[$inst getMaster] getName]]} continue
+        set net [[$inst findITerm GCLK] getNet]
+        if {$net eq "NULL"} continue
+        lassign [$inst getLocation] x y
+        set far 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm getInst] eq $inst} continue
+            lassign [$iterm getAvgXY] found lx ly
+            if {$found && abs($lx - $x) + abs($ly - $y) > $reach} { set far 1 }
+        }
+        if {!$far} continue
+        set dbu [$block getDbUnitsPerMicron]
+        set buffer [sta::sta_to_db_inst [insert_buffer -net [get_nets -of_objects [get_pins [$inst getName]/GCLK]] -buffer_cell BUFx12f_ASAP7_75t_$::lvt \
+            -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] -buffer_name cts_gate_buffer_${count}_]]
+        [[$buffer findITerm Y] getNet] setSigType CLOCK
+        puts "cts: [$inst getName] drives [$net getName] through [$buffer getName]"
+        incr count
+    }
+    return $count
+}
+estimate_parasitics -placement
+puts "cts: [buffer_far_gate_outputs [expr {30 * [$block getDbUnitsPerMicron]}]] clock gates buffered"
+
 # ------------------------------------------------------------------------------
 # Constraints on the built tree
 # ------------------------------------------------------------------------------
@@ -75,6 +109,23 @@ estimate_parasitics -placement
 puts "cts: [balance_gates $root $target leaves] gates moved"
 estimate_parasitics -placement
 
+# ------------------------------------------------------------------------------
+# Scan chains by clock leaf, far clock loads and port register clocks
+# ------------------------------------------------------------------------------
+
+# See scan_order.tcl. The new links have no buffers; repair_design below
+# buffers the long ones.
+reorder_scan_chains $::env(SCAN_CHAINS) $::env(SCAN_CHAINS_OUT)
+estimate_parasitics -placement
+
+# Far clock loads and port register clocks, as in eco.tcl on the routed
+# database (balance.tcl). Done here, the buffers are placed and routed with
+# the rest, and the ECO has less to move.
+puts "cts: [split_far_clock_loads [expr {30 * [$block getDbUnitsPerMicron]}] cts] clock nets split"
+estimate_parasitics -placement
+puts "cts: [balance_port_clocks core_clk 50 4 cts] port clock buffers"
+estimate_parasitics -placement
+
 foreach corner {ss ff} {
     puts "cts: clock skew at $corner"
     report_clock_skew -setup -scenes $corner -digits 1
@@ -86,14 +137,22 @@ report_corner_slack "cts: tree"
 # Timing repair
 # ------------------------------------------------------------------------------
 
-puts "cts: [join_channel_fences] clock buffers joined the channel fences"
+puts "cts: [join_channel_fences] buffers joined the channel fences after the tree"
+set places [placement_snapshot]
 detailed_placement -max_displacement {100 100}
+report_moves "cts: tree legalized" $places
+puts "cts: [fix_clock_cells] clock cells held in place"
+estimate_parasitics -placement
+report_corner_slack "cts: tree legalized"
+repair_design
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 10 -skip_pin_swap -repair_tns 20
 # The SRAM inputs need about 50 ps of hold at each corner.
 repair_timing -hold -hold_margin 5 -setup_margin 0
 puts "cts: [join_channel_fences] buffers joined the channel fences"
+set places [placement_snapshot]
 detailed_placement -max_displacement {100 100}
+report_moves "cts: repair legalized" $places
 optimize_mirroring
 check_placement -verbose
 
