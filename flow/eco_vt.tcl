@@ -74,6 +74,87 @@ global_route -start_incremental
 repair_timing -setup -setup_margin 0 -sequence "vt_swap" -repair_tns 100 -skip_pin_swap \
     -skip_gate_cloning -skip_buffering -skip_buffer_removal -skip_size_down -skip_last_gasp
 
+report_corner_slack "eco_vt: setup swapped"
+
+# ------------------------------------------------------------------------------
+# Hold by Vt swaps
+# ------------------------------------------------------------------------------
+
+# A cell on a path that misses hold, the launching flop included, goes to
+# RVT, the kit's slowest Vt, where the setup slack through its output allows.
+# A swap that leaves that slack under 5 ps, or gains no hold, is taken back.
+# Cells are tried in order of their setup slack, most first, until the
+# endpoint meets hold. Hold repair by delay cells needs new wires; this does
+# not.
+proc hold_swap_target {inst} {
+    set name [[$inst getMaster] getName]
+    if {![regsub {_ASAP7_75t_(L|SL)$} $name {_ASAP7_75t_R} target]} { return "" }
+    set master [[ord::get_db] findMaster $target]
+    return [expr {$master eq "NULL" ? "" : $master}]
+}
+
+proc pin_setup_slack {pin} {
+    set slack [get_property $pin slack_max]
+    return [expr {$slack eq "" || $slack eq "INF" ? 1.0 : $slack}]
+}
+
+# Path objects go stale once a cell is swapped, so each round first takes
+# the names of every missed endpoint and of the output pins on its path.
+proc hold_by_vt_swaps {rounds} {
+    set swapped 0
+    for {set round 1} {$round <= $rounds} {incr round} {
+        set work {}
+        foreach path [find_timing_paths -path_delay min -slack_max 0 -group_path_count 5000 -endpoint_path_count 1] {
+            set pins {}
+            foreach point [get_property $path points] {
+                set pin [get_property $point pin]
+                if {[get_property $pin direction] eq "output"} { lappend pins [get_full_name $pin] }
+            }
+            lappend work [list [get_full_name [get_property $path endpoint]] $pins]
+        }
+        if {![llength $work]} break
+        set mended 0
+        foreach item $work {
+            lassign $item endpoint_name pin_names
+            set endpoint [get_pins $endpoint_name]
+            if {[get_property $endpoint slack_min] >= 0} { incr mended; continue }
+            set candidates {}
+            foreach name $pin_names {
+                set pin [get_pins $name]
+                set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+                if {[hold_swap_target $inst] eq ""} continue
+                lappend candidates [list [pin_setup_slack $pin] $inst $name]
+            }
+            foreach candidate [lsort -real -decreasing -index 0 $candidates] {
+                lassign $candidate setup inst name
+                if {$setup < 20e-12} break
+                set hold [get_property $endpoint slack_min]
+                set old [$inst getMaster]
+                $inst swapMaster [hold_swap_target $inst]
+                if {[pin_setup_slack [get_pins $name]] < 5e-12 || [get_property $endpoint slack_min] <= $hold} {
+                    $inst swapMaster $old
+                    continue
+                }
+                incr swapped
+                if {[get_property $endpoint slack_min] >= 0} { incr mended; break }
+            }
+        }
+        puts "eco_vt: hold round $round, [llength $work] endpoints, $mended met, $swapped swaps in all"
+        if {!$mended} break
+    }
+    return $swapped
+}
+
+set hold_swaps [hold_by_vt_swaps 3]
+puts "eco_vt: $hold_swaps swaps to RVT for hold"
+
+# A hold swap changes its cell's input capacitance too, which cost up to
+# 5.8 ps of setup elsewhere in a trial on route-5's layout, so setup is
+# repaired by Vt swaps once more.
+report_corner_slack "eco_vt: hold swapped"
+repair_timing -setup -setup_margin 0 -sequence "vt_swap" -repair_tns 100 -skip_pin_swap \
+    -skip_gate_cloning -skip_buffering -skip_buffer_removal -skip_size_down -skip_last_gasp
+
 # The Vt move also takes a cell of another function family with the same
 # size (HB4xp67_R to BUFx4_SL in a trial on run eco-fix-1). Its pins lie
 # elsewhere, so such a swap is taken back.
@@ -90,6 +171,7 @@ foreach inst [$block getInsts] {
     incr reverted
 }
 puts "eco_vt: $reverted swaps to another cell family taken back"
+
 
 set stream [open $swaps_file w]
 set count 0

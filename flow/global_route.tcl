@@ -4,6 +4,7 @@
 
 source [file join [file dirname [info script]] load.tcl]
 source [file join [file dirname [info script]] corners.tcl]
+source [file join [file dirname [info script]] balance.tcl]
 read_corner_views
 read_db $::env(INPUT_ODB)
 set ::clock_tree_built 1
@@ -44,18 +45,30 @@ report_corner_slack "grt: routed"
 proc legalize_and_reroute {} {
     global_route -start_incremental
     puts "grt: [join_channel_fences] buffers joined the channel fences"
+    set places [placement_snapshot]
     detailed_placement -max_displacement {100 100}
+    report_moves "grt: legalized" $places
     global_route -end_incremental -congestion_report_file $::reports/congestion_repair.rpt
 }
 
 repair_design
 legalize_and_reroute
 
-# Hold is repaired on the routed database (eco.tcl). Repaired here, its
-# buffers crowded the state-bank channel and the reroute sent that channel's
-# clock and read-data nets on detours (runs grt-4 and grt-5).
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 5 -skip_pin_swap -repair_tns 20
+legalize_and_reroute
+
+# Hold on the routed wires. In runs grt-4 and grt-5 this repair put its
+# buffers in the state-bank channel and the reroute sent that channel's clock
+# and read-data nets on detours, so hold was left to the ECO on the routed
+# database; there the legalization of 4,023 endpoints' delay cells moved
+# cells up to 83 um and broke setup (run eco-6). With the chains ordered by
+# clock leaf (scan_order.tcl), far fewer links miss hold, and the repair runs
+# here again, with the kit's delay cells (HB1 to HB4) as in eco.tcl.
+unset_dont_use [get_lib_cells {HB1xp67_* HB2xp67_* HB3xp67_* HB4xp67_*}]
+estimate_parasitics -global_routing
+report_corner_slack "grt: before hold repair"
+repair_timing -hold -hold_margin 8 -setup_margin 0
 legalize_and_reroute
 
 # ------------------------------------------------------------------------------
