@@ -29,8 +29,11 @@ if {$step eq "apply"} {
     set stream [open $swaps_file r]
     while {[gets $stream line] >= 0} {
         if {[string trim $line] eq ""} continue
-        if {[llength $line] != 2} { error "eco_vt: unparsed line in $swaps_file: $line" }
-        lassign $line name master_name
+        # Split on the space, not as a Tcl list, which would drop the
+        # backslashes of escaped names such as a flop's word\[3\].
+        set fields [split [string trim $line] " "]
+        if {[llength $fields] != 2} { error "eco_vt: unparsed line in $swaps_file: $line" }
+        lassign $fields name master_name
         set inst [$block findInst $name]
         set master [$db findMaster $master_name]
         if {$inst eq "NULL" || $master eq "NULL"} { error "eco_vt: no instance $name or master $master_name" }
@@ -157,20 +160,39 @@ repair_timing -setup -setup_margin 0 -sequence "vt_swap" -repair_tns 100 -skip_p
 
 # The Vt move also takes a cell of another function family with the same
 # size (HB4xp67_R to BUFx4_SL in a trial on run eco-fix-1). Its pins lie
-# elsewhere, so such a swap is taken back.
+# elsewhere, so such a swap is taken back, and the cell is kept out of the
+# next round. In eco-vt-3's first attempt two such swaps were taken back
+# after the last round, and setup went from -29.6 ps to -91.6 ps, so setup
+# is repaired again until no swap crosses families.
 set db [ord::get_db]
-set reverted 0
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $before $name]} { error "eco_vt: repair added $name" }
-    set old_master [dict get $before $name]
-    regsub {_ASAP7_75t_(L|R|SL)$} $old_master {} old_base
-    regsub {_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] {} new_base
-    if {$old_base eq $new_base} continue
-    $inst swapMaster [$db findMaster $old_master]
-    incr reverted
+proc take_back_other_families {} {
+    global before db block
+    set reverted 0
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $before $name]} { error "eco_vt: repair added $name" }
+        set old_master [dict get $before $name]
+        regsub {_ASAP7_75t_(L|R|SL)$} $old_master {} old_base
+        regsub {_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] {} new_base
+        if {$old_base eq $new_base} continue
+        puts "eco_vt: $name went from $old_master to [[$inst getMaster] getName], taken back"
+        $inst swapMaster [$db findMaster $old_master]
+        set cell [get_cells -quiet $name]
+        if {$cell eq ""} { error "eco_vt: no timing cell for $name" }
+        set_dont_touch $cell
+        incr reverted
+    }
+    return $reverted
 }
-puts "eco_vt: $reverted swaps to another cell family taken back"
+set reverted [take_back_other_families]
+for {set round 1} {$reverted > 0 && $round <= 3} {incr round} {
+    puts "eco_vt: $reverted swaps to another cell family taken back"
+    report_corner_slack "eco_vt: taken back, round $round"
+    repair_timing -setup -setup_margin 0 -sequence "vt_swap" -repair_tns 100 -skip_pin_swap \
+        -skip_gate_cloning -skip_buffering -skip_buffer_removal -skip_size_down -skip_last_gasp
+    set reverted [take_back_other_families]
+}
+if {$reverted > 0} { error "eco_vt: swaps to another cell family remain after three rounds" }
 
 
 set stream [open $swaps_file w]
