@@ -62,6 +62,17 @@ rtl-1          2026-12-26  rtl check   -         -         -            -       
 rtl-2          2026-12-26  rtl check   -         -         -            -         -          no request keep
 rtl-3          2026-12-26  rtl check   -         -         -            -         -          both keeps
 signoff-7      2026-12-26  sign-off    +0.0      0         -98.2 (SS)   -         0          eco-vt-2 database
+cts-t1         2026-12-26  clock tree  -206.5    -65.89    -1.5 (FF)    -         -          23,366, 59%
+cts-t2         2026-12-26  clock tree  -172.7    -41.63    -14.8 (FF)   -         -          23,391, 59%
+cts-t3         2026-12-26  clock tree  -115.2    -11.12    -7.7 (FF)    -         -          23,333, 59%
+vt-t1          2026-12-26  Vt swaps    +0.0      0         -93.1 (SS)   -         -          route-5 database
+names-5        2026-12-26  synthesis   -         -         -            -         -          81,179 cells
+cts-6          2026-12-26  clock tree  -116.6    -5.79     +3.2 (FF)    -         -          23,291, 59%
+grt-9          2026-12-26  global rt.  -117.6    -14.87    +5.6 (FF)    0         -          23,487, 60%
+route-6        2026-12-26  routing     -148.5    -21.87    -3.3 (FF)    -         0          23,487, 60%
+eco-vt-3       2026-12-26  Vt swaps    -31.7     -1.03     +0.2 (FF)    -         0          23,487, 60%
+signoff-8      2026-12-26  sign-off    -44.8     -1.44     met          -         0          eco-vt-3 database
+signoff-9      2026-12-26  sign-off    -44.8     -1.44     met          -         0          eco-vt-3 database
 =============  ==========  ==========  ========  ========  ===========  ========  =========  =====================
 
 Records: ``first_synthesis.rst`` (synth-trial), ``place-1.rst`` (place-1 and place-2),
@@ -105,6 +116,13 @@ route-5 (the committed flow from synthesis), eco-6 (the ECO on route-5,
 whose row gives its routed figures), eco-vt-2 (Vt swaps on
 route-5's database), signoff-6 and signoff-7 (the whole sign-off runs on
 eco-vt-2's layout) and rtl-1 to rtl-3 (the rtl check on three syntheses).
+``route-6.rst`` covers cts-t1 to cts-t3 (trials of the tree stage with the
+chains ordered by clock leaf, on route-5's scan database), vt-t1 (hold by
+Vt swaps, tried on route-5's layout), names-5 to route-6 (the committed
+flow from synthesis), eco-vt-3 (Vt swaps with hold on route-6's database)
+and signoff-8 and signoff-9 (the whole sign-off runs on eco-vt-3's
+layout). Route-6's and eco-vt-3's timing is that of ``flow/eco_vt.tcl``'s
+extraction, signoff-8's that of sign-off.
 Route-4's, route-5's, eco-vt-1's and eco-vt-2's timing is that of
 ``flow/eco_vt.tcl``'s extraction. From cts-1 on, timing has propagated clocks and hold is
 given at FF.

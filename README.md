@@ -9,8 +9,8 @@ hardened flat on ASAP7 at 1.2 GHz (SS, 0.63 V, 100 C) with eight SRAM macros.
 
 ![Routed layout: signal wires on M3 to M7 over the macro row along the south edge](runs/route.png)
 
-The picture is the routed GDS of run `eco-vt-2`, the layout of sign-off runs
-`signoff-6` and `signoff-7` (`runs/route-5.rst`, drawn by `make image-routed`): the top cell's shapes on M3 to M7, one colour a layer,
+The picture is the routed GDS of run `eco-vt-3`, the layout of sign-off runs
+`signoff-8` and `signoff-9` (`runs/route-6.rst`, drawn by `make image-routed`): the top cell's shapes on M3 to M7, one colour a layer,
 supply straps on M5 to M7 included. The placed database of run `place-3`
 is drawn in `runs/place.png`.
 
@@ -24,51 +24,51 @@ described in `runs/` and listed in `runs/runs.rst`.
 |---|---|---|---|
 | Iteration time ratio (`iteration_cycles * lanes / 36864`) | at most 1.06 | 1.000 (9,216 cycles, 4 lanes) | bench `test=workload`, `make bench` |
 | Worst modelled iteration | at most 4.5% over 9,216 slots | 9,216 slots, 0 stalls (seed 2) | `runs/model.rst` |
-| Placed cells | about 52,000 | 92,484 on the routed layout, 75,501 logic cells; 81,759 synthesized (`names-4`) | `signoff-6` |
+| Placed cells | about 52,000 | 93,470 instances on the routed layout (fill apart), 88,276 logic cells; 81,179 synthesized (`names-5`) | `grt-9`, `signoff-8` |
 | Macro area | at least 9,899 um2 | 9,899.5 um2 | `place-1` |
-| Core, 1.5:1 at 53% utilization | 53% at the floorplan | core 244.08 x 162.0 um (39,541 um2) in a die of 248.4 x 166.32 um; 53.2% at the floorplan, 60.0% routed | `names-4`, `signoff-6` |
+| Core, 1.5:1 at 53% utilization | 53% at the floorplan | core 244.08 x 162.0 um (39,541 um2) in a die of 248.4 x 166.32 um; 53.2% at the floorplan, 60% routed (23,487 um2) | `names-5`, `route-6` |
 | core_clk setup at SS, placed (func) | WNS no worse than -42 ps (5% of the period) | +11.5 ps with the committed synthesis (`names-2`); +10.9 ps, TNS 0 on the netlist of the routed layout (`place-3`) | `names-2`, `place-3`, held by `make check-timing` in CI |
-| core_clk setup at SS, clock tree and global route (func) | met | -30.6 ps after the tree (`cts-3`); -26.4 ps at global route on an earlier pass (`cts-2`); with hold repair at global route the stage ended at -1,067.5 ps (`grt-4`); the stage now repairs setup only and ends at -40.7 ps on 40 endpoints (`grt-5`) | `cts-2`, `cts-3`, `grt-4`, `grt-5` |
-| Setup at SS, routed (func and shift) | met | met at every corner in both modes after 167 Vt swaps alone (-53.5 ps on 308 endpoints before); -250.3 ps on the ECO's routed database (`eco-6`) | `signoff-6` on `eco-vt-2`, `eco-6` |
-| Hold, routed | met | -98.2 ps (SS), -82.6 ps (TT), -73.9 ps (FF) on 13, 69 and 400 endpoints with no hold repair after routing (worst `scan_in[5]` to a chain head); -35.0 ps (SS) and -22.3 ps (FF) on the ECO's routed database | `signoff-6`, `eco-6` |
-| Port-register skew and clock-pin slew | within 41.65 ps of the mean; 60 ps at TT | 110.0 ps (SS), 59 of 142 over; 119.2 ps on 3 pins; the ECO's balancing (48.9 to 32.2 ps on the extraction, `eco-6`) has not reached a signed-off layout | `signoff-6`, `eco-6` |
-| Hold at SS and FF, global route | met | +5.0 ps (SS), +1.8 ps (FF) on an earlier pass; -131.6 ps (SS), -102.0 ps (FF) on the committed stage, left to the ECO | `cts-2`, `grt-5` |
+| core_clk setup at SS, clock tree and global route (func) | met | -116.6 ps after the tree's repair (`cts-6`), -117.6 ps on 353 endpoints at global route (`grt-9`); -35.4 ps and -20.8 ps on the previous pass (`cts-5`, `grt-8`) | `cts-6`, `grt-9` |
+| Setup at SS, routed (func and shift) | met | -44.8 ps at SS in `func` on 85 endpoints (worst `corr_ready` to `u_corr_output.corr_data[11]`), met at every other corner and in `shift`, after 636 Vt swaps (-148.5 ps on 518 endpoints before, on the flow's extraction) | `signoff-8` on `eco-vt-3` |
+| Hold, routed | met | met at SS, TT and FF in both modes: the chains ordered by clock leaf, hold repaired at global route and 6 hold swaps to RVT | `signoff-8` on `eco-vt-3` |
+| Port-register skew and clock-pin slew | within 41.65 ps of the mean; 60 ps at TT | 142.1 ps (SS), 91 of 142 over, worst the head of chain 1 among post bank 0's read-capture registers; 83.7 ps on 4 pins; 32.7 ps on the tree stage's estimates (`cts-6`) | `signoff-8` |
+| Hold at SS and FF, global route | met | +8.6 ps (SS), +5.6 ps (FF) after 1,611 delay cells (`grt-9`); the tree's hold buffers fell from 8,468 to 2,407 with the chains ordered by clock leaf (`cts-5` against `cts-6`) | `grt-9`, `cts-6` |
 | cfg_clk setup at SS | met | +166.5 ps at global route, +1,320.6 ps placed | `cts-2`, `place-3` |
 | Shift mode, placed | met | every group met (core_clk +9,174 ps, max_delay +7,831 ps) | `place-3` |
-| core_clk skew | at most 80 ps | 465.8 ps (SS), 292.3 ps (FF) over every sink on the routed layout, flops alone 184.7 ps and 135.9 ps; 361.6 ps, 205.8 ps on the tree database; the root clock gates are the earliest sinks | `scripts/check_skew.tcl`, `signoff-6` |
-| SLVT share | at most 35% of cells | 6.6% of the logic cells on the routed layout | `scripts/check_vt_share.tcl`, `signoff-6` |
-| Idle against full-load standard-cell power | at most 15% | 5.4% (2.701 against 50.193 mW, TT) on the routed layout; 4.7% on `place-3` | `scripts/check_power.py`, `signoff-6` |
-| Four-state reset simulation (R7) | no control output unknown after reset | passes on the synthesized and on the final netlist | `tests/reset/run.sh`, `signoff-6` |
-| Scan shift through every chain | no bit lost or inverted | 9 chains pass on the routed database | `tests/scan/run.sh`, `signoff-6` |
-| Fixed latencies on a netlist | 1 cycle; at most 15 cycles | time-out (900 s, no output) twice on eco-vt-2's netlist, cause not found; passed on eco-vt-1's | `tests/latency/run.sh`, `signoff-6`, `signoff-4` |
+| core_clk skew | at most 80 ps | 455.8 ps (SS), 295.2 ps (FF) over every sink on the routed layout, flops alone 188.7 ps and 131.7 ps; 324.6 ps, 187.8 ps on the tree database; the root clock gates are the earliest sinks | `scripts/check_skew.tcl`, `signoff-8` |
+| SLVT share | at most 35% of cells | 7.6% of the logic cells on the routed layout | `scripts/check_vt_share.tcl`, `signoff-8` |
+| Idle against full-load standard-cell power | at most 15% | 5.2% (2.604 against 50.074 mW, TT) on the routed layout | `scripts/check_power.py`, `signoff-8` |
+| Four-state reset simulation (R7) | no control output unknown after reset | passes on the synthesized and on the final netlist | `tests/reset/run.sh`, `signoff-8` |
+| Scan shift through every chain | no bit lost or inverted | 9 chains pass on the routed database, in the order that the tree stage wrote | `tests/scan/run.sh`, `signoff-8` |
+| Fixed latencies on a netlist | 1 cycle; at most 15 cycles | pass on eco-vt-3's final netlist and on cts-6's; the time-outs on eco-vt-2's netlist, whose registers `rtl` could not pair, did not recur | `tests/latency/run.sh`, `signoff-8` |
 | Bench runs | all pass | 12 of 12, 17 s together | `make bench` |
-| Gate simulation | every run from random starts on both netlists | 24 of 24 (synthesized netlist and eco-vt-2's final netlist) | `signoff-6` |
-| Netlist size and structure | at most 1.5 times 104,000 cells; no unlisted latch, loop or unread input | 81,759 synthesized cells, 75,501 logic cells on the final netlist; size and structure pass | `signoff-6` |
-| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 (93.3%, 90%) | `signoff-6` (default draw) |
-| Coverage | 90% of lines and branches | 99.2% of lines, 95.5% of branches before exclusions; 100% after | `signoff run --only coverage`, `signoff-6` |
-| Crossings | every crossing listed | pass on eco-vt-2's netlist, whose synthesis keeps `u_cdc.request` (signoff-6 failed only on the old pending row); failed on eco-vt-1's | `signoff-6`, `signoff-4` |
+| Gate simulation | every run from random starts on both netlists | 24 of 24 (synthesized netlist and eco-vt-3's final netlist) | `signoff-8` |
+| Netlist size and structure | at most 1.5 times 104,000 cells; no unlisted latch, loop or unread input | 81,179 synthesized cells (81,171 by sign-off's count), 88,276 logic cells on the final netlist; size and structure pass | `signoff-8` |
+| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 caught (93.3%, 90%); the 4 survivors are those of `runs/mutants.rst` | `signoff-8` (default draw) |
+| Coverage | 90% of lines and branches | 99.2% of lines, 95.5% of branches before exclusions; 100% after | `signoff run --only coverage`, `signoff-6`; passes in `signoff-8` |
+| Crossings | every crossing listed | pass on eco-vt-3's netlist | `signoff-8` |
 | Early sign-off on the placed database | PARTIAL with no failure | PARTIAL: lock, placement, sdc, constrained, exceptions pass | `make early` on `place-3` |
-| Detailed routing | no marker | 0 markers, 1 h 19 min at 12 threads, 37.1 GB | `route-5` |
-| Register names against the RTL (`rtl`) | every register proved | 11,766 of 16,087 differ on eco-vt-2's netlist; cause found (the keep on `u_cdc.request` alone folds `u_cdc.cfg_state[0]` into it); the committed synthesis keeps both, and its netlist passes before placement | `signoff-6`, `rtl-1` to `rtl-3` |
-| DRC, LVS | pass | pass on eco-vt-2's GDS (0 markers in 85 of 425 windows; every database wire in the GDS) | `signoff-6` |
-| Routing rules | pass | pass, 0 markers | `signoff-6` |
-| Static IR drop, power | pass | pass; 9.8 mV (1.41%), power 73.471 mW | `signoff-6` |
-| Slew and capacitance | Liberty's and the SDC's limits | slew over 0.32 ns on 505 pins at SS (worst 0.789 ns); capacitance 46.47 fF on 1 pin (46.08 fF allowed); no repair after routing | `signoff-6` |
-| Whole sign-off | SIGNOFF PASS | SIGNOFF OPEN: 25 checks passed; rtl, slack, clocks and electrical open, each in `signoff/pending`; signoff-6 before the pending update ended SIGNOFF FAIL on the old crossings row alone | `signoff-7`, `signoff-6` (`runs/route-5.rst`) |
+| Detailed routing | no marker | 0 markers, 1 h 33 min at 12 threads, 36.8 GB, 928,414 um | `route-6` |
+| Register names against the RTL (`rtl`) | every register proved | pass on eco-vt-3's netlist, 4 of 49,292 compare points on 20,000 random cycles rather than a proof; signoff-8 failed only on the old pending row | `signoff-8` |
+| DRC, LVS | pass | pass on eco-vt-3's GDS (0 markers judged in 85 of 425 windows; every database wire in the GDS) | `signoff-8` |
+| Routing rules | pass | pass, 0 markers | `signoff-8` |
+| Static IR drop, power | pass | pass; 8.4 mV (1.20%) on VDD, 8.7 mV (1.24%) on VSS, power 73.389 mW | `signoff-8` |
+| Slew and capacitance | Liberty's and the SDC's limits | slew over 0.32 ns on 307 pins at SS (worst 0.662 ns), clock-gate SE pins up to 0.506 ns at FF; capacitance met; no repair after routing | `signoff-8` |
+| Whole sign-off | SIGNOFF PASS | SIGNOFF OPEN: 25 checks passed; slack, clocks and electrical open, each in `signoff/pending`; signoff-8 before the pending update ended SIGNOFF FAIL on the old rtl row alone | `signoff-9`, `signoff-8` (`runs/route-6.rst`) |
 
 ## Status
 
 The block is **not signed off**. This pass ran the committed flow from
-synthesis (`names-4`, which keeps the loader's source selects and the
-handshake's request flop) to routing (`route-5`, 0 markers). Its ECO
-(`eco-6`) ran to the end with the new full global route and routed with
-0 markers, but setup fell to -250.3 ps (hold -35.0 ps at SS, -22.3 ps at
-FF on its extraction), so the layout that was signed off is
-`route-5` with 167 Vt swaps (`eco-vt-2`), which meet setup without changing
-a wire. The whole `signoff run` on it (`signoff-6`) ended SIGNOFF FAIL on
-the `crossings` row of the old layout alone, which now passes. With the
-pending list updated, the repeat run (`signoff-7`) ended SIGNOFF OPEN:
-every miss stands in `signoff/pending` with its figure.
+synthesis (`names-5`, which keeps both handshake registers) to routing
+(`route-6`, 0 markers), with the scan chains ordered by clock leaf once
+the tree is built and hold repaired at global route (`runs/route-6.rst`).
+The ECO did not run on it; 636 Vt swaps (`eco-vt-3`), which change no
+wire, took setup from -148.5 ps to -31.7 ps on the flow's extraction and
+met hold at FF. The whole `signoff run` on that layout (`signoff-8`) ended
+SIGNOFF FAIL on the `rtl` row of the old layout alone: `rtl` now passes.
+With the pending list updated, the repeat run (`signoff-9`) ended SIGNOFF
+OPEN, with slack, clocks and electrical open: every miss stands in
+`signoff/pending` with its figure.
 
 Closed:
 
@@ -83,48 +83,34 @@ Closed:
   test.
 * Constraints for `func` and `shift`; synthesis, floorplan, grid and
   placement with timing closed at placement and held there by CI.
-* Scan stitching, clock tree, global and detailed routing, ECO, Vt swaps,
-  fill, GDS and hand-off views of the committed flow, and the project's own
-  sign-off scripts (`make own-checks`, with `make own-check-cases` running
-  each on its bad inputs).
-* On eco-vt-2's layout (`signoff-6`): setup at every corner in both modes,
-  crossings, routing rules, DRC, LVS, IR drop, power, grid, placement,
-  macros, equivalence, gate simulation, the testbench, coverage and mutants
-  pass; so does the SLVT share.
-* The ECO's global route no longer stalls: `flow/eco_route.tcl` routes the
-  whole design again, globally in 1 to 3 minutes with no overflow (`eco-5`,
-  `eco-6`), then in detail.
+* Scan stitching, the chains ordered again by clock leaf after the tree,
+  clock tree, global and detailed routing, ECO, Vt swaps for setup and
+  hold, fill, GDS and hand-off views of the committed flow, and the
+  project's own sign-off scripts (`make own-checks`, with `make
+  own-check-cases` running each on its bad inputs).
+* On eco-vt-3's layout (`signoff-8`): hold at every corner in both modes,
+  `rtl`, crossings, routing rules, DRC, LVS, IR drop, power, grid,
+  placement, macros, equivalence, gate simulation, the testbench, coverage
+  and mutants pass; so do the SLVT share, idle power, the reset, scan and
+  fixed-latency simulations.
 
 Open:
 
-* Hold: -98.2 ps at SS and -73.9 ps at FF on 13 and 400 endpoints of
-  eco-vt-2's layout, which had no hold repair after routing. The ECO
-  repairs most of it (-35.0 ps at SS and -22.3 ps at FF on 3 and 87
-  endpoints once routed; after its global route the misses were mostly
-  scan links that routing moved below the 8 ps margin), but its setup
-  broke.
-* The ECO's setup: legalization moved repair cells up to 83 um, and the
-  worst net after its global route is an OAI21x1 driving 70 um of
-  `state_wdata[23]` to three wire buffers that stand beside the flop
-  (`runs/route-5.rst`, section 5).
-* Port-register skew 110.0 ps at SS (41.65 ps allowed) and clock-pin slew
-  119.2 ps at TT on 3 pins; slew over 0.32 ns on 505 pins at SS and one pin
-  0.4 fF over its capacitance limit. The ECO's balancing, far-load buffers
-  and repair have not reached a signed-off layout.
-* `rtl` fails on the names-4 netlist: 11,766 of 16,087 registers differ,
-  and 154 RTL registers find no partner. The synthesized netlist alone
-  gives the same (`rtl-1`). The cause is the keep on `u_cdc.request` alone,
-  which folds `u_cdc.cfg_state[0]` into it: without that keep the check
-  passes (`rtl-2`). The committed synthesis keeps both registers; its
-  netlist passes `rtl`, and `crossings` in `func`, before placement
-  (`rtl-3`). It has not been placed or routed.
-* The fixed-latency simulation (`tests/latency/run.sh`) timed out twice
-  on eco-vt-2's netlist, printing nothing, while eco-vt-1's netlist passed
-  in 2 min 57 s beside the same runs. The lane registers that it probes
-  are among those that `rtl` could not pair on this netlist. The cause is
-  not found.
-* core_clk skew is 465.8 ps at SS over every sink (80 ps allowed); the root
-  clock gates are the earliest sinks, and the flops alone spread 184.7 ps.
+* Setup at SS in `func`: -44.8 ps on 85 endpoints, the worst from the
+  `corr_ready` input to `u_corr_output.corr_data[11]`; the tree stage ended
+  at -116.6 ps and global route at -117.6 ps, against -35.4 ps and -20.8 ps
+  on the previous pass. The worst path after the tree runs from a post
+  bank's read-capture register to the router through two wire buffers,
+  one of them driving 39.4 fF in 120.6 ps.
+* Port-register skew 142.1 ps at SS (41.65 ps allowed) and clock-pin slew
+  83.7 ps at TT on 4 pins: the post banks' read-capture registers arrive
+  latest after routing, and one of them heads chain 1; the tree stage's
+  balancing (32.7 ps on its estimates) did not hold after routing.
+* Slew over 0.32 ns on 307 pins at SS, with no repair after routing; the
+  ECO (`flow/eco.tcl`, now legalizing with every cell free) has not run on
+  this pass.
+* core_clk skew is 455.8 ps at SS over every sink (80 ps allowed); the root
+  clock gates are the earliest sinks, and the flops alone spread 188.7 ps.
 * The cell count is well over the plan's 52,000 (specification, section 8.1,
   gives the reason for four lanes).
 * Four mutants survive for reasons given in `runs/mutants.rst`. The chosen
