@@ -142,6 +142,9 @@ ROUTE_ODB          = $(BUILD)/5_route.odb
 ECO_PLACED_ODB     = $(BUILD)/5_2_eco_placed.odb
 ECO_ODB            = $(BUILD)/5_2_eco.odb
 ECO_VT_ODB         = $(BUILD)/5_4_eco_vt.odb
+ECO_FIX_PLACED_ODB = $(BUILD)/5_6_eco_fix_placed.odb
+ECO_FIX_ODB        = $(BUILD)/5_6_eco_fix.odb
+ECO_FIX_SPEF       = $(REPORTS)/eco_fix_routed.spef
 FINAL_ODB          = $(BUILD)/6_final.odb
 FINAL_DEF          = $(BUILD)/6_final.def
 FINAL_VERILOG      = $(BUILD)/6_final.v
@@ -169,7 +172,7 @@ STREAM_LEFS        = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
                      $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram_32x46.lef
 STREAM_GDS         = $(foreach tag,$(VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
 
-.PHONY: scan cts grt route eco eco-vt final gds handoff signoff cts-timing final-timing
+.PHONY: scan cts grt route eco eco-vt eco-fix final gds handoff signoff cts-timing final-timing
 
 $(STAMPS)/scan.sha: $(PLACE_ODB) FORCE
 	$(call stamp,$(PLACE_ODB) flow/load.tcl flow/scan.tcl constraints/func.sdc constraints/common.sdc,)
@@ -202,7 +205,7 @@ $(ROUTE_ODB): $(STAMPS)/route.sha
 # SPEF_SS and SPEF_FF, where given, name the parasitics to repair on
 # (sign-off's own extraction).
 $(STAMPS)/eco.sha: $(ROUTE_ODB) FORCE
-	$(call stamp,$(ROUTE_ODB) flow/load.tcl flow/corners.tcl flow/extract.tcl flow/balance.tcl flow/port_clocks.tcl flow/eco.tcl flow/eco_route.tcl constraints/func.sdc constraints/common.sdc $(SPEF_SS) $(SPEF_FF),)
+	$(call stamp,$(ROUTE_ODB) flow/load.tcl flow/corners.tcl flow/extract.tcl flow/balance.tcl flow/port_clocks.tcl flow/eco_common.tcl flow/eco.tcl flow/eco_route.tcl constraints/func.sdc constraints/common.sdc $(SPEF_SS) $(SPEF_FF),)
 
 $(ECO_ODB): $(STAMPS)/eco.sha
 	INPUT_ODB=$(ROUTE_ODB) OUTPUT_ODB=$(ECO_PLACED_ODB) $(OPENROAD_RUN) flow/eco.tcl 2>&1 | tee $(LOGS)/5_2_eco.log
@@ -222,6 +225,21 @@ $(ECO_VT_ODB): $(STAMPS)/eco_vt.sha
 	STEP=find INPUT_ODB=$(ECO_VT_INPUT) SWAPS=$(BUILD)/eco_vt_swaps.txt $(OPENROAD_RUN) flow/eco_vt.tcl 2>&1 | tee $(LOGS)/5_4_eco_vt.log
 	STEP=apply INPUT_ODB=$(ECO_VT_INPUT) OUTPUT_ODB=$@ SWAPS=$(BUILD)/eco_vt_swaps.txt $(OPENROAD_RUN) flow/eco_vt.tcl 2>&1 | tee $(LOGS)/5_5_eco_vt_apply.log
 
+# Hold, slew and clock-pin slew repaired on the Vt ECO's routed database, and
+# only the changed nets routed again (eco_fix.tcl), in three sessions:
+# extraction, repair with incremental global routing, detailed routing.
+ECO_FIX_INPUT     ?= $(ECO_VT_ODB)
+
+$(STAMPS)/eco_fix.sha: $(ECO_FIX_INPUT) FORCE
+	$(call stamp,$(ECO_FIX_INPUT) flow/load.tcl flow/corners.tcl flow/extract.tcl flow/balance.tcl flow/port_clocks.tcl flow/eco_common.tcl flow/eco_fix.tcl constraints/func.sdc constraints/common.sdc,)
+
+$(ECO_FIX_ODB): $(STAMPS)/eco_fix.sha
+	STEP=extract INPUT_ODB=$(ECO_FIX_INPUT) ECO_FIX_SPEF=$(ECO_FIX_SPEF) $(OPENROAD_RUN) flow/eco_fix.tcl 2>&1 | tee $(LOGS)/5_6_eco_fix_extract.log
+	STEP=repair INPUT_ODB=$(ECO_FIX_INPUT) OUTPUT_ODB=$(ECO_FIX_PLACED_ODB) ECO_FIX_SPEF=$(ECO_FIX_SPEF) $(OPENROAD_RUN) flow/eco_fix.tcl 2>&1 | tee $(LOGS)/5_6_eco_fix_repair.log
+	STEP=route INPUT_ODB=$(ECO_FIX_PLACED_ODB) OUTPUT_ODB=$@ ECO_FIX_SPEF=$(ECO_FIX_SPEF) $(OPENROAD_RUN) flow/eco_fix.tcl 2>&1 | tee $(LOGS)/5_6_eco_fix_route.log
+
+# The final stage takes the Vt ECO's database; FINAL_INPUT = $(ECO_FIX_ODB)
+# takes eco_fix.tcl's.
 FINAL_INPUT       ?= $(ECO_VT_ODB)
 
 $(STAMPS)/final.sha: $(FINAL_INPUT) FORCE
@@ -266,6 +284,7 @@ grt: $(GRT_ODB)
 route: $(ROUTE_ODB)
 eco: $(ECO_ODB)
 eco-vt: $(ECO_VT_ODB)
+eco-fix: $(ECO_FIX_ODB)
 final: $(FINAL_ODB)
 gds: $(FINAL_GDS)
 

@@ -7,6 +7,7 @@ source [file join [file dirname [info script]] corners.tcl]
 source [file join [file dirname [info script]] extract.tcl]
 source [file join [file dirname [info script]] balance.tcl]
 source [file join [file dirname [info script]] port_clocks.tcl]
+source [file join [file dirname [info script]] eco_common.tcl]
 read_corner_views
 read_db $::env(INPUT_ODB)
 read_flow_sdc
@@ -17,28 +18,6 @@ unset_dont_use [get_lib_cells {SDFHx2_* SDFHx3_* SDFHx4_*}]
 set block [ord::get_db_block]
 set reports $::env(REPORTS)
 
-
-# A master's name without its Vt: the kit's LVT, RVT and SLVT cells share
-# their layout, so a swap between them changes no wire.
-proc footprint {master} {
-    regsub {_ASAP7_75t_(L|R|SL)$} [$master getName] {} name
-    return $name
-}
-
-# Each net's pins, with their cells' places and footprints, to find what changed
-proc net_pins {} {
-    set pins {}
-    foreach net [[ord::get_db_block] getNets] {
-        if {[$net getSigType] in {POWER GROUND}} continue
-        set items {}
-        foreach iterm [$net getITerms] {
-            set inst [$iterm getInst]
-            lappend items "[$inst getName]/[[$iterm getMTerm] getName] [$inst getLocation] [footprint [$inst getMaster]] [$inst getOrient]"
-        }
-        dict set pins [$net getName] [lsort $items]
-    }
-    return $pins
-}
 
 set before [net_pins]
 # The global router follows the edits from here on: on a routed database,
@@ -123,7 +102,6 @@ detailed_placement -max_displacement {100 100}
 report_moves "eco: legalized" $places
 check_placement -verbose
 report_corner_slack "eco: repaired, legalized"
-set after [net_pins]
 
 # Every net whose pins changed or moved loses its wires, which marks it for
 # eco_route.tcl. The global routing is done there, for the whole design: the
@@ -131,14 +109,7 @@ set after [net_pins]
 # ran on one thread, disabling the macro clock nets' non-default rules one by
 # one, and had not ended after 70 minutes with 17,292 nets (run eco-3) nor
 # after 40 minutes with 11,229 (run eco-4).
-set rerouted 0
-dict for {name items} $after {
-    if {[dict exists $before $name] && [dict get $before $name] eq $items} continue
-    set net [$block findNet $name]
-    set wire [$net getWire]
-    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-    incr rerouted
-}
+set rerouted [destroy_changed_wires $before]
 puts "eco: $rerouted nets to route again"
 
 # Detailed routing runs in a session of its own (eco_route.tcl), as in the

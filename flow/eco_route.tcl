@@ -5,6 +5,7 @@
 source [file join [file dirname [info script]] load.tcl]
 source [file join [file dirname [info script]] corners.tcl]
 source [file join [file dirname [info script]] extract.tcl]
+source [file join [file dirname [info script]] eco_common.tcl]
 read_corner_views
 read_db $::env(INPUT_ODB)
 set_parasitics
@@ -13,12 +14,7 @@ set block [ord::get_db_block]
 set reports $::env(REPORTS)
 
 # Signal nets with two or more pins and no wire are the ones eco.tcl changed.
-set open 0
-foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} continue
-    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
-    if {[$net getWire] eq "NULL"} { incr open }
-}
+set open [count_open_nets]
 puts "eco_route: $open nets without wires"
 
 # In run eco-1 the router, run on the repaired database with the other nets'

@@ -79,6 +79,11 @@ cts-t4         2026-12-26  clock tree  -93.9     -4.75     +0.0 (FF)    -       
 eco-vt-4       2026-12-26  Vt swaps    -26.5     -0.50     -34.8 (SS)   -         0          23,638, 60%
 signoff-10     2026-12-26  sign-off    -26.5     -0.51     -34.8 (SS)   -         0          eco-vt-4 database
 signoff-11     2026-12-26  sign-off    -26.5     -0.51     -34.8 (SS)   -         0          eco-vt-4 database
+fix-t1         2026-12-27  ECO         -223.2    -7.53     +10.1 (SS)   -         -          no database
+fix-t2         2026-12-27  ECO         -21.5     -0.28     +10.2 (SS)   -         -          no database
+fix-t3         2026-12-27  ECO         -21.5     -0.28     +10.2 (SS)   -         -          stopped in routing
+fix-t4         2026-12-27  ECO         -21.5     -0.28     +10.2 (SS)   -         -          placed database
+eco-fix-2      2026-12-27  ECO         -21.5     -0.28     +10.2 (SS)   -         -          routing not ended
 =============  ==========  ==========  ========  ========  ===========  ========  =========  =====================
 
 Records: ``first_synthesis.rst`` (synth-trial), ``place-1.rst`` (place-1 and place-2),
@@ -133,7 +138,12 @@ estimates of its attempt with incremental routing, which was stopped in
 detailed routing, and the row eco-7 its routed figures), cts-t4 (a trial
 of the tree stage with the same pull, on route-6's scan database),
 eco-vt-4 (Vt swaps on eco-7's database) and signoff-10 and signoff-11
-(the whole sign-off runs on eco-vt-4's layout). Eco-7's and eco-vt-4's timing is that of the flow's
+(the whole sign-off runs on eco-vt-4's layout). ``route-8.rst`` covers
+fix-t1 to fix-t4 (trials of ``flow/eco_fix.tcl``, the repair on the routed
+database with only the changed nets routed again, on a copy of eco-vt-4's
+database) and eco-fix-2 (that stage in eco-vt-4's build folder); their rows
+give the repair session's figures, on routed parasitics for the unchanged
+nets and estimates for the changed ones. Eco-7's and eco-vt-4's timing is that of the flow's
 extraction. Route-6's and eco-vt-3's timing is that of ``flow/eco_vt.tcl``'s
 extraction, signoff-8's that of sign-off.
 Route-4's, route-5's, eco-vt-1's and eco-vt-2's timing is that of

@@ -1,0 +1,181 @@
+# ------------------------------------------------------------------------------
+# eco_fix.tcl: a small repair on the routed database, routed incrementally
+# ------------------------------------------------------------------------------
+
+# The ECO (eco.tcl) routes the whole design again after its repair, and the
+# new wires differ from those that the repair saw: after it, hold missed at
+# SS and FF and some pins broke the slew limit (run eco-7). This stage repairs
+# what is left on the routed parasitics and routes only the nets that it
+# changes, with every other wire in place.
+#
+# STEP=extract extracts the routed database and writes the SPEF
+#   (ECO_FIX_SPEF). It writes no database: extraction drops the router's
+#   patch shapes from the session's copy.
+# STEP=repair reads the database again with that SPEF, makes the repairs,
+#   legalizes the new and resized cells with the old ones held, removes the
+#   wires of every net whose pins changed or moved, routes those nets
+#   globally (incremental) and writes the database.
+# STEP=route routes the nets without wires in detail, with the other wires
+#   in place, and writes the routed database.
+
+source [file join [file dirname [info script]] load.tcl]
+source [file join [file dirname [info script]] corners.tcl]
+source [file join [file dirname [info script]] extract.tcl]
+source [file join [file dirname [info script]] balance.tcl]
+source [file join [file dirname [info script]] port_clocks.tcl]
+source [file join [file dirname [info script]] eco_common.tcl]
+
+set step $::env(STEP)
+set reports $::env(REPORTS)
+set spef $::env(ECO_FIX_SPEF)
+
+# ------------------------------------------------------------------------------
+# Detailed routing of the changed nets
+# ------------------------------------------------------------------------------
+
+if {$step eq "route"} {
+    read_views 0
+    read_db $::env(INPUT_ODB)
+    set_parasitics
+    set block [ord::get_db_block]
+    set open [count_open_nets]
+    puts "eco_fix: $open nets without wires"
+    if {$open == 0} { error "eco_fix: no net to route; the repair step changed nothing" }
+    # The router can stop with DRT-1231 (a pin without access point) on a
+    # pin of an untouched net, with no changed cell near it (run eco-fix-2).
+    # The wires of each net so named then go too, and the router is called
+    # again in the same session, where it goes on from its own state with
+    # its iterations counted from 0 again.
+    set routed 0
+    for {set attempt 1} {$attempt <= 10} {incr attempt} {
+        set log $reports/eco_fix_route_$attempt.log
+        if {![catch {tee -file $log {detailed_route -output_drc $reports/5_eco_fix_drc.rpt -drc_report_iter_step 5 -droute_end_iter 64 -verbose 1}} err]} {
+            set routed 1
+            break
+        }
+        set stream [open $log r]
+        set text [read $stream]
+        close $stream
+        set pins [regexp -all -inline {DRT-1231\] Pin \S+ does not have access point} $text]
+        if {![llength $pins]} { error "eco_fix: $err" }
+        foreach line $pins {
+            regexp {Pin (\S+) does} $line -> pin
+            if {![regexp {^(.*)/([^/]+)$} $pin -> inst_name term_name]} { error "eco_fix: unparsed pin $pin" }
+            set inst [$block findInst [string map {\\ {}} $inst_name]]
+            if {$inst eq "NULL"} { set inst [$block findInst $inst_name] }
+            if {$inst eq "NULL"} { error "eco_fix: no instance $inst_name" }
+            set net [[$inst findITerm $term_name] getNet]
+            puts "eco_fix: attempt $attempt: $pin has no access point, the wires of [$net getName] go"
+            set wire [$net getWire]
+            if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+        }
+    }
+    if {!$routed} { error "eco_fix: the router stopped in each of 10 attempts" }
+    check_antennas -report_file $reports/eco_fix_antennas.rpt
+    if {![design_is_routed]} { error "eco_fix: some nets are not routed" }
+    report_design_area
+    write_db $::env(OUTPUT_ODB)
+    exit
+}
+
+read_corner_views
+read_db $::env(INPUT_ODB)
+read_flow_sdc
+set_parasitics
+set block [ord::get_db_block]
+
+if {$step eq "extract"} {
+    unset -nocomplain ::env(SPEF_SS) ::env(SPEF_FF)
+    read_routed_parasitics $spef
+    report_corner_slack "eco_fix: routed"
+    exit
+}
+if {$step ne "repair"} { error "eco_fix: unknown STEP $step" }
+
+# ------------------------------------------------------------------------------
+# Repair on the routed parasitics
+# ------------------------------------------------------------------------------
+
+set_flow_dont_use
+unset_dont_use [get_lib_cells {SDFHx2_* SDFHx3_* SDFHx4_*}]
+set before [net_pins]
+set cells_before {}
+foreach inst [$block getInsts] { dict set cells_before [$inst getName] "[[$inst getMaster] getName] [$inst getLocation]" }
+
+# Changed nets are estimated (with the margin of eco.tcl), the rest keep their
+# routed parasitics.
+set_wire_rc -signal -resistance [expr {1.5 * 3.23151e-02}] -capacitance [expr {1.5 * 1.73323e-01}]
+estimate_parasitics -placement
+read_spef -corner ss $spef
+read_spef -corner ff $spef
+report_corner_slack "eco_fix: routed"
+
+# The global router follows the edits from here on (see eco.tcl).
+global_route -start_incremental
+
+# Port registers, pulled once more toward the mean arrival on the routed
+# parasitics (port_clocks.tcl): on eco-vt-4's layout 30 of them were more than
+# 41.65 ps from the mean at SS, the worst 67.4 ps (signoff-11). The pull and
+# the clock driver swaps below edit the database alone, so the changed nets
+# are estimated again and the SPEF read again for the rest.
+# Clock pins: sign-off limits their slew to 60 ps at TT. On eco-vt-4's layout
+# two registers missed it (91.4 ps), both behind a buffer of the ECO's port
+# register pull that drives 2 registers over a long wire (116.9 ps at SS).
+# The driver of each clock net with a pin over 75 ps at SS goes one size up,
+# before the pull and again on the pull's new nets.
+set upsized [upsize_slow_clock_drivers 75.0 eco_fix]
+report_port_registers core_clk "eco_fix: routed"
+set pulled [pull_port_clocks core_clk 15e-12 25e-12 90 eco_fix]
+if {[llength $pulled] || $upsized} {
+    estimate_parasitics -placement
+    read_spef -corner ss $spef
+    read_spef -corner ff $spef
+    report_port_registers core_clk "eco_fix: port clocks pulled"
+    set again [upsize_slow_clock_drivers 75.0 eco_fix]
+    if {$again} {
+        estimate_parasitics -placement
+        read_spef -corner ss $spef
+        read_spef -corner ff $spef
+    }
+    incr upsized $again
+}
+puts "eco_fix: $upsized clock drivers upsized"
+
+# Slew with a margin, then hold. Setup is left to the Vt swaps: setup repair
+# that resizes cells and adds buffers takes each touched net from its routed
+# parasitics to an estimate, and on eco-vt-4's layout it went from -26.5 ps
+# to -223.2 ps on those estimates. Hold repair may use the kit's delay cells.
+unset_dont_use [get_lib_cells {HB1xp67_* HB2xp67_* HB3xp67_* HB4xp67_*}]
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -hold -hold_margin 10 -setup_margin 0
+report_corner_slack "eco_fix: repaired"
+
+# ------------------------------------------------------------------------------
+# Legalization with the old cells held
+# ------------------------------------------------------------------------------
+
+puts "eco_fix: [join_channel_fences] buffers joined the channel fences"
+set held [hold_unchanged_cells $cells_before]
+puts "eco_fix: [llength $held] cells held"
+# With every old cell held, the legalizer found no place for some new cells
+# within 60 um (a hold buffer in a full channel). Old cells within 4 um of a
+# new or resized one may move too, unless they are on a clock net.
+puts "eco_fix: [free_cells_beside_new 4] cells beside new ones may move"
+set places [placement_snapshot]
+detailed_placement -max_displacement {60 60}
+report_moves "eco_fix: legalized" $places
+foreach inst $held { $inst setPlacementStatus PLACED }
+check_placement -verbose
+
+# ------------------------------------------------------------------------------
+# Global routing of the changed nets
+# ------------------------------------------------------------------------------
+
+set rerouted [destroy_changed_wires $before]
+puts "eco_fix: $rerouted nets to route again"
+# See eco_common.tcl: this did not spare the router's stops.
+puts "eco_fix: [destroy_neighbour_wires $cells_before 0.3] nets of the cells beside them to route again"
+set start [clock seconds]
+global_route -end_incremental -congestion_report_file $reports/congestion_eco_fix.rpt
+puts "eco_fix: incremental global route in [expr {[clock seconds] - $start}] s"
+write_db $::env(OUTPUT_ODB)

@@ -73,6 +73,16 @@ whole `signoff run` on eco-vt-4's layout (`signoff-10`) stopped short on a
 full disk; its repeat (`signoff-11`) ended SIGNOFF OPEN, with slack, clocks and electrical open. Every miss stands in
 `signoff/pending` with its figure.
 
+This pass adds a stage after the Vt swaps, `make eco-fix`
+(`flow/eco_fix.tcl`, `runs/route-8.rst`): it repairs slew, hold and
+clock-pin slew on the routed parasitics, pulls the port registers once
+more, and routes only the nets that it changes, with the other wires in
+place. On eco-vt-4's layout its repair met hold at SS and FF with 10 ps of
+margin and took setup from -26.5 ps to -21.5 ps on its parasitics
+(`eco-fix-2`); that run's detailed routing had not ended when this was
+written, so the final stage still takes the Vt swaps' database and the
+figures above are eco-vt-4's.
+
 Closed:
 
 * Design Specification, Interface Specification and the review table (R1 to
@@ -101,8 +111,9 @@ Open:
   after the edge (a BUFx8 leaf above the capture gate drives 19.4 fF in
   146.0 ps on the new routes, and the ECO's far-load buffer adds 31.5 ps);
   -28.6 ps at FF on 28, the llr table SRAM's address inputs. Hold repair
-  after the ECO's routing needs new wires; a repair on the routed database
-  with only the changed nets routed again has not run yet.
+  after the ECO's routing needs new wires: `make eco-fix` makes that
+  repair and routes the changed nets alone, and its first run (`eco-fix-2`)
+  had not finished routing when this was written.
 * Setup at SS in `func`: -26.5 ps on 39 endpoints, the worst from post
   bank 3's read-capture registers to the router, and -0.7 ps on the
   `corr_valid` output. Slew repair's repeaters on those read-data nets are
