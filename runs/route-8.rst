@@ -139,15 +139,26 @@ changed within 3 um of any of the four pins (a comparison of the two
 databases), and each has its preferred access points stored; the cause is
 not known. That try was stopped, the loop now takes every pin that a stop
 names, and the step was run again with the neighbouring cells' nets added.
-The second try stopped once, on ``u_cdc.cfg_response[16]/SE`` again, at 80%
-of its first iteration, and its second attempt had 51,090 violations after
-its first iteration at 33 GB.
+The second try stopped on ``u_cdc.cfg_response[16]/SE`` again, at 80% of
+its first iteration. Its second attempt had 51,090 violations after its
+first iteration (at 33 GB) and 23,743 after its second, and then stopped
+in its third on ``u_router.g_stage[17].g_half[1].word[44]/D`` again, an
+hour and a half into the step::
+
+    [ERROR DRT-1231] Pin u_router.g_stage\[17\].g_half\[1\].word\[44\]$_DFF_P_/D does not have access point
+    eco_fix: attempt 2: u_router.g_stage\[17\].g_half\[1\].word\[44\]$_DFF_P_/D has no access point, the wires of u_router.merged_words\[172\] go
+
+The third attempt would have swept the whole die again from its first
+iteration, and the run was stopped there, at 05:05, so that this pass
+could land. Both tries stopped on the same pins in the same order, which
+suggests that the set is fixed for this database: removing the nets of
+all four named pins before the router starts is the next thing to try.
 
 5 State of this record
 ======================
 
-eco-fix-2's detailed routing had not ended when this record was written,
-so it gives no routed figures, and the final stage still takes the Vt ECO's
+eco-fix-2's detailed routing was stopped unfinished (section 4), so it
+gives no routed figures, and the final stage still takes the Vt ECO's
 database (``FINAL_INPUT``); ``make eco-fix`` and ``make final
 FINAL_INPUT=<build>/5_6_eco_fix.odb`` take the new stage's. The sign-off
 figures in the README and ``signoff/pending`` remain those of eco-vt-4's

@@ -83,7 +83,7 @@ fix-t1         2026-12-27  ECO         -223.2    -7.53     +10.1 (SS)   -       
 fix-t2         2026-12-27  ECO         -21.5     -0.28     +10.2 (SS)   -         -          no database
 fix-t3         2026-12-27  ECO         -21.5     -0.28     +10.2 (SS)   -         -          stopped in routing
 fix-t4         2026-12-27  ECO         -21.5     -0.28     +10.2 (SS)   -         -          placed database
-eco-fix-2      2026-12-27  ECO         -21.5     -0.28     +10.2 (SS)   -         -          routing not ended
+eco-fix-2      2026-12-27  ECO         -21.5     -0.28     +10.2 (SS)   -         -          routing stopped
 =============  ==========  ==========  ========  ========  ===========  ========  =========  =====================
 
 Records: ``first_synthesis.rst`` (synth-trial), ``place-1.rst`` (place-1 and place-2),

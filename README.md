@@ -79,9 +79,11 @@ clock-pin slew on the routed parasitics, pulls the port registers once
 more, and routes only the nets that it changes, with the other wires in
 place. On eco-vt-4's layout its repair met hold at SS and FF with 10 ps of
 margin and took setup from -26.5 ps to -21.5 ps on its parasitics
-(`eco-fix-2`); that run's detailed routing had not ended when this was
-written, so the final stage still takes the Vt swaps' database and the
-figures above are eco-vt-4's.
+(`eco-fix-2`). Its detailed routing stopped on DRT-1231 (a pin without
+access point) on pins of untouched nets, three times in a first try and
+twice in a second, each stop costing a sweep of the whole die, and the
+second try was stopped unfinished after an hour and a half; the final stage still takes the Vt swaps' database,
+and the figures above are eco-vt-4's.
 
 Closed:
 
@@ -112,8 +114,9 @@ Open:
   146.0 ps on the new routes, and the ECO's far-load buffer adds 31.5 ps);
   -28.6 ps at FF on 28, the llr table SRAM's address inputs. Hold repair
   after the ECO's routing needs new wires: `make eco-fix` makes that
-  repair and routes the changed nets alone, and its first run (`eco-fix-2`)
-  had not finished routing when this was written.
+  repair and routes the changed nets alone; its first run (`eco-fix-2`)
+  was stopped unfinished in detailed routing after repeated DRT-1231 stops
+  (`runs/route-8.rst`, section 4).
 * Setup at SS in `func`: -26.5 ps on 39 endpoints, the worst from post
   bank 3's read-capture registers to the router, and -0.7 ps on the
   `corr_valid` output. Slew repair's repeaters on those read-data nets are
