@@ -150,9 +150,11 @@ hour and a half into the step::
 
 The third attempt would have swept the whole die again from its first
 iteration, and the run was stopped there, at 05:05, so that this pass
-could land. Both tries stopped on the same pins in the same order, which
-suggests that the set is fixed for this database: removing the nets of
-all four named pins before the router starts is the next thing to try.
+could land. The second try's two stops fell on two of the first try's four
+pins, in the same order, which suggests that the set is fixed for this
+database: removing the nets of all four named pins before the router
+starts, or running the pin access of every instance first, is the next
+thing to try.
 
 5 State of this record
 ======================
