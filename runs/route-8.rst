@@ -4,7 +4,7 @@
 .. ===========================================================================
 
 ==========================================================================
-gldpc_decoder Run Record fix-t1 to fix-t4, eco-fix-2, signoff-12
+gldpc_decoder Run Record fix-t1 to fix-t4, eco-fix-2, pa1
 ==========================================================================
 
 1 Runs
@@ -23,7 +23,8 @@ database, in a scratch folder at 8 threads (6 for fix-t4), read with
 sign-off's SPEF of signoff-11 (fix-t1 to fix-t3) or the flow's extraction
 (fix-t4). eco-fix-2 is the committed stage in eco-vt-4's build folder
 (``make handoff ... -o .../5_route.odb -o .../5_2_eco.odb``, 12 threads),
-and signoff-12 the whole sign-off run on its layout.
+and pa1 a trial of its routing alone, on eco-fix-2's repaired database
+(section 4). No sign-off run was made in this pass.
 
 2 Trials (fix-t1 to fix-t4)
 ===========================
@@ -152,9 +153,14 @@ The third attempt would have swept the whole die again from its first
 iteration, and the run was stopped there, at 05:05, so that this pass
 could land. The second try's two stops fell on two of the first try's four
 pins, in the same order, which suggests that the set is fixed for this
-database: removing the nets of all four named pins before the router
-starts, or running the pin access of every instance first, is the next
-thing to try.
+database. A trial at the end of the session (pa1, 6 threads, on the same
+repaired database) ran ``pin_access`` for every instance (414 s) before
+the router, and stopped at the same point on the same pin::
+
+    [ERROR DRT-1231] Pin u_cdc.cfg_response\[16\]$_DFFE_PP_/SE does not have access point
+
+so new access points do not cure it. Removing the nets of all four named
+pins before the router starts is the next thing to try.
 
 5 State of this record
 ======================

@@ -84,6 +84,7 @@ fix-t2         2026-12-27  ECO         -21.5     -0.28     +10.2 (SS)   -       
 fix-t3         2026-12-27  ECO         -21.5     -0.28     +10.2 (SS)   -         -          stopped in routing
 fix-t4         2026-12-27  ECO         -21.5     -0.28     +10.2 (SS)   -         -          placed database
 eco-fix-2      2026-12-27  ECO         -21.5     -0.28     +10.2 (SS)   -         -          routing stopped
+pa1            2026-12-27  ECO         -         -         -            -         -          routing stopped
 =============  ==========  ==========  ========  ========  ===========  ========  =========  =====================
 
 Records: ``first_synthesis.rst`` (synth-trial), ``place-1.rst`` (place-1 and place-2),
@@ -141,7 +142,8 @@ eco-vt-4 (Vt swaps on eco-7's database) and signoff-10 and signoff-11
 (the whole sign-off runs on eco-vt-4's layout). ``route-8.rst`` covers
 fix-t1 to fix-t4 (trials of ``flow/eco_fix.tcl``, the repair on the routed
 database with only the changed nets routed again, on a copy of eco-vt-4's
-database) and eco-fix-2 (that stage in eco-vt-4's build folder); their rows
+database), eco-fix-2 (that stage in eco-vt-4's build folder) and pa1 (its
+routing with the pin access of every instance first); their rows
 give the repair session's figures, on routed parasitics for the unchanged
 nets and estimates for the changed ones. Eco-7's and eco-vt-4's timing is that of the flow's
 extraction. Route-6's and eco-vt-3's timing is that of ``flow/eco_vt.tcl``'s
