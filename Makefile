@@ -145,6 +145,7 @@ ECO_VT_ODB         = $(BUILD)/5_4_eco_vt.odb
 ECO_FIX_PLACED_ODB = $(BUILD)/5_6_eco_fix_placed.odb
 ECO_FIX_ODB        = $(BUILD)/5_6_eco_fix.odb
 ECO_FIX_SPEF       = $(REPORTS)/eco_fix_routed.spef
+ECO_FIX_VT_ODB     = $(BUILD)/5_8_eco_fix_vt.odb
 FINAL_ODB          = $(BUILD)/6_final.odb
 FINAL_DEF          = $(BUILD)/6_final.def
 FINAL_VERILOG      = $(BUILD)/6_final.v
@@ -172,7 +173,7 @@ STREAM_LEFS        = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
                      $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram_32x46.lef
 STREAM_GDS         = $(foreach tag,$(VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
 
-.PHONY: scan cts grt route eco eco-vt eco-fix final gds handoff signoff cts-timing final-timing
+.PHONY: scan cts grt route eco eco-vt eco-fix eco-fix-vt final gds handoff signoff cts-timing final-timing
 
 $(STAMPS)/scan.sha: $(PLACE_ODB) FORCE
 	$(call stamp,$(PLACE_ODB) flow/load.tcl flow/scan.tcl constraints/func.sdc constraints/common.sdc,)
@@ -225,22 +226,39 @@ $(ECO_VT_ODB): $(STAMPS)/eco_vt.sha
 	STEP=find INPUT_ODB=$(ECO_VT_INPUT) SWAPS=$(BUILD)/eco_vt_swaps.txt $(OPENROAD_RUN) flow/eco_vt.tcl 2>&1 | tee $(LOGS)/5_4_eco_vt.log
 	STEP=apply INPUT_ODB=$(ECO_VT_INPUT) OUTPUT_ODB=$@ SWAPS=$(BUILD)/eco_vt_swaps.txt $(OPENROAD_RUN) flow/eco_vt.tcl 2>&1 | tee $(LOGS)/5_5_eco_vt_apply.log
 
-# Hold, slew and clock-pin slew repaired on the Vt ECO's routed database, and
-# only the changed nets routed again (eco_fix.tcl), in three sessions:
-# extraction, repair with incremental global routing, detailed routing.
+# Hold, slew and clock-pin slew repaired on the Vt ECO's routed database
+# (eco_fix.tcl), in two sessions: extraction, then repair with incremental
+# global routing. eco_fix_route.tcl then routes the whole design in detail
+# from the global router's guides.
 ECO_FIX_INPUT     ?= $(ECO_VT_ODB)
 
 $(STAMPS)/eco_fix.sha: $(ECO_FIX_INPUT) FORCE
 	$(call stamp,$(ECO_FIX_INPUT) flow/load.tcl flow/corners.tcl flow/extract.tcl flow/balance.tcl flow/port_clocks.tcl flow/eco_common.tcl flow/eco_fix.tcl constraints/func.sdc constraints/common.sdc,)
 
-$(ECO_FIX_ODB): $(STAMPS)/eco_fix.sha
+$(ECO_FIX_PLACED_ODB): $(STAMPS)/eco_fix.sha
 	STEP=extract INPUT_ODB=$(ECO_FIX_INPUT) ECO_FIX_SPEF=$(ECO_FIX_SPEF) $(OPENROAD_RUN) flow/eco_fix.tcl 2>&1 | tee $(LOGS)/5_6_eco_fix_extract.log
-	STEP=repair INPUT_ODB=$(ECO_FIX_INPUT) OUTPUT_ODB=$(ECO_FIX_PLACED_ODB) ECO_FIX_SPEF=$(ECO_FIX_SPEF) $(OPENROAD_RUN) flow/eco_fix.tcl 2>&1 | tee $(LOGS)/5_6_eco_fix_repair.log
-	STEP=route INPUT_ODB=$(ECO_FIX_PLACED_ODB) OUTPUT_ODB=$@ ECO_FIX_SPEF=$(ECO_FIX_SPEF) $(OPENROAD_RUN) flow/eco_fix.tcl 2>&1 | tee $(LOGS)/5_6_eco_fix_route.log
+	STEP=repair INPUT_ODB=$(ECO_FIX_INPUT) OUTPUT_ODB=$@ ECO_FIX_SPEF=$(ECO_FIX_SPEF) $(OPENROAD_RUN) flow/eco_fix.tcl 2>&1 | tee $(LOGS)/5_6_eco_fix_repair.log
 
-# The final stage takes the Vt ECO's database; FINAL_INPUT = $(ECO_FIX_ODB)
-# takes eco_fix.tcl's.
-FINAL_INPUT       ?= $(ECO_VT_ODB)
+$(STAMPS)/eco_fix_route.sha: $(ECO_FIX_PLACED_ODB) FORCE
+	$(call stamp,$(ECO_FIX_PLACED_ODB) flow/load.tcl flow/corners.tcl flow/extract.tcl flow/eco_common.tcl flow/eco_fix_route.tcl constraints/func.sdc constraints/common.sdc,)
+
+$(ECO_FIX_ODB): $(STAMPS)/eco_fix_route.sha
+	INPUT_ODB=$(ECO_FIX_PLACED_ODB) OUTPUT_ODB=$@ $(OPENROAD_RUN) flow/eco_fix_route.tcl 2>&1 | tee $(LOGS)/5_7_eco_fix_route.log
+
+# Setup and hold by Vt swaps once more (eco_vt.tcl) on eco_fix_route.tcl's
+# database: its whole detailed route changes every net's wires, and setup
+# at SS went from -21.5 ps on the repair's parasitics to -86.6 ps routed
+# (run eco-fix-3).
+$(STAMPS)/eco_fix_vt.sha: $(ECO_FIX_ODB) FORCE
+	$(call stamp,$(ECO_FIX_ODB) flow/load.tcl flow/corners.tcl flow/extract.tcl flow/eco_vt.tcl constraints/func.sdc constraints/common.sdc,)
+
+$(ECO_FIX_VT_ODB): $(STAMPS)/eco_fix_vt.sha
+	STEP=find INPUT_ODB=$(ECO_FIX_ODB) SWAPS=$(BUILD)/eco_fix_vt_swaps.txt $(OPENROAD_RUN) flow/eco_vt.tcl 2>&1 | tee $(LOGS)/5_8_eco_fix_vt.log
+	STEP=apply INPUT_ODB=$(ECO_FIX_ODB) OUTPUT_ODB=$@ SWAPS=$(BUILD)/eco_fix_vt_swaps.txt $(OPENROAD_RUN) flow/eco_vt.tcl 2>&1 | tee $(LOGS)/5_9_eco_fix_vt_apply.log
+
+# The final stage takes the database of those swaps; FINAL_INPUT =
+# $(ECO_VT_ODB) takes the first Vt ECO's, as in runs signoff-10 and 11.
+FINAL_INPUT       ?= $(ECO_FIX_VT_ODB)
 
 $(STAMPS)/final.sha: $(FINAL_INPUT) FORCE
 	$(call stamp,$(FINAL_INPUT) flow/load.tcl flow/final.tcl,vt="$(ASAP7_USE_VT)")
@@ -285,6 +303,7 @@ route: $(ROUTE_ODB)
 eco: $(ECO_ODB)
 eco-vt: $(ECO_VT_ODB)
 eco-fix: $(ECO_FIX_ODB)
+eco-fix-vt: $(ECO_FIX_VT_ODB)
 final: $(FINAL_ODB)
 gds: $(FINAL_GDS)
 

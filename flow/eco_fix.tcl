@@ -1,12 +1,12 @@
 # ------------------------------------------------------------------------------
-# eco_fix.tcl: a small repair on the routed database, routed incrementally
+# eco_fix.tcl: a small repair on the routed database
 # ------------------------------------------------------------------------------
 
 # The ECO (eco.tcl) routes the whole design again after its repair, and the
 # new wires differ from those that the repair saw: after it, hold missed at
 # SS and FF and some pins broke the slew limit (run eco-7). This stage repairs
-# what is left on the routed parasitics and routes only the nets that it
-# changes, with every other wire in place.
+# what is left on the routed parasitics, with the global route of the nets
+# that it changes made incrementally; eco_fix_route.tcl then routes in detail.
 #
 # STEP=extract extracts the routed database and writes the SPEF
 #   (ECO_FIX_SPEF). It writes no database: extraction drops the router's
@@ -15,8 +15,6 @@
 #   legalizes the new and resized cells with the old ones held, removes the
 #   wires of every net whose pins changed or moved, routes those nets
 #   globally (incremental) and writes the database.
-# STEP=route routes the nets without wires in detail, with the other wires
-#   in place, and writes the routed database.
 
 source [file join [file dirname [info script]] load.tcl]
 source [file join [file dirname [info script]] corners.tcl]
@@ -28,55 +26,6 @@ source [file join [file dirname [info script]] eco_common.tcl]
 set step $::env(STEP)
 set reports $::env(REPORTS)
 set spef $::env(ECO_FIX_SPEF)
-
-# ------------------------------------------------------------------------------
-# Detailed routing of the changed nets
-# ------------------------------------------------------------------------------
-
-if {$step eq "route"} {
-    read_views 0
-    read_db $::env(INPUT_ODB)
-    set_parasitics
-    set block [ord::get_db_block]
-    set open [count_open_nets]
-    puts "eco_fix: $open nets without wires"
-    if {$open == 0} { error "eco_fix: no net to route; the repair step changed nothing" }
-    # The router can stop with DRT-1231 (a pin without access point) on a
-    # pin of an untouched net, with no changed cell near it (run eco-fix-2).
-    # The wires of each net so named then go too, and the router is called
-    # again in the same session, where it goes on from its own state with
-    # its iterations counted from 0 again.
-    set routed 0
-    for {set attempt 1} {$attempt <= 10} {incr attempt} {
-        set log $reports/eco_fix_route_$attempt.log
-        if {![catch {tee -file $log {detailed_route -output_drc $reports/5_eco_fix_drc.rpt -drc_report_iter_step 5 -droute_end_iter 64 -verbose 1}} err]} {
-            set routed 1
-            break
-        }
-        set stream [open $log r]
-        set text [read $stream]
-        close $stream
-        set pins [regexp -all -inline {DRT-1231\] Pin \S+ does not have access point} $text]
-        if {![llength $pins]} { error "eco_fix: $err" }
-        foreach line $pins {
-            regexp {Pin (\S+) does} $line -> pin
-            if {![regexp {^(.*)/([^/]+)$} $pin -> inst_name term_name]} { error "eco_fix: unparsed pin $pin" }
-            set inst [$block findInst [string map {\\ {}} $inst_name]]
-            if {$inst eq "NULL"} { set inst [$block findInst $inst_name] }
-            if {$inst eq "NULL"} { error "eco_fix: no instance $inst_name" }
-            set net [[$inst findITerm $term_name] getNet]
-            puts "eco_fix: attempt $attempt: $pin has no access point, the wires of [$net getName] go"
-            set wire [$net getWire]
-            if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-        }
-    }
-    if {!$routed} { error "eco_fix: the router stopped in each of 10 attempts" }
-    check_antennas -report_file $reports/eco_fix_antennas.rpt
-    if {![design_is_routed]} { error "eco_fix: some nets are not routed" }
-    report_design_area
-    write_db $::env(OUTPUT_ODB)
-    exit
-}
 
 read_corner_views
 read_db $::env(INPUT_ODB)

@@ -9,8 +9,8 @@ hardened flat on ASAP7 at 1.2 GHz (SS, 0.63 V, 100 C) with eight SRAM macros.
 
 ![Routed layout: signal wires on M3 to M7 over the macro row along the south edge](runs/route.png)
 
-The picture is the routed GDS of run `eco-vt-4`, the layout of sign-off runs
-`signoff-10` and `signoff-11` (`runs/route-7.rst`, drawn by `make image-routed`): the top cell's shapes on M3 to M7, one colour a layer,
+The picture is the routed GDS of run `eco-vt-5`, the layout of sign-off run
+`signoff-12` (`runs/route-9.rst`, drawn by `make image-routed`): the top cell's shapes on M3 to M7, one colour a layer,
 supply straps on M5 to M7 included. The placed database of run `place-3`
 is drawn in `runs/place.png`.
 
@@ -24,66 +24,60 @@ described in `runs/` and listed in `runs/runs.rst`.
 |---|---|---|---|
 | Iteration time ratio (`iteration_cycles * lanes / 36864`) | at most 1.06 | 1.000 (9,216 cycles, 4 lanes) | bench `test=workload`, `make bench` |
 | Worst modelled iteration | at most 4.5% over 9,216 slots | 9,216 slots, 0 stalls (seed 2) | `runs/model.rst` |
-| Placed cells | about 52,000 | 89,259 logic cells on eco-vt-4's routed layout (88,276 on eco-vt-3's); 81,179 synthesized (`names-5`) | `signoff-10` |
+| Placed cells | about 52,000 | 90,098 logic cells on eco-vt-5's routed layout (89,259 on eco-vt-4's); 81,179 synthesized (`names-5`) | `signoff-12` |
 | Macro area | at least 9,899 um2 | 9,899.5 um2 | `place-1` |
-| Core, 1.5:1 at 53% utilization | 53% at the floorplan | core 243.648 x 162.0 um (39,471 um2) in a die of 247.968 x 166.32 um (41,242 um2) by sign-off's measure; 53.2% at the floorplan, 60% routed (23,638 um2) | `names-5`, `eco-7`, `signoff-10` |
+| Core, 1.5:1 at 53% utilization | 53% at the floorplan | core 243.648 x 162.0 um (39,471 um2) in a die of 247.968 x 166.32 um (41,242 um2) by sign-off's measure; 53.2% at the floorplan, 60% routed (23,726 um2) | `names-5`, `eco-fix-3`, `signoff-12` |
 | core_clk setup at SS, placed (func) | WNS no worse than -42 ps (5% of the period) | +11.5 ps with the committed synthesis (`names-2`); +10.9 ps, TNS 0 on the netlist of the routed layout (`place-3`) | `names-2`, `place-3`, held by `make check-timing` in CI |
 | core_clk setup at SS, clock tree and global route (func) | met | -116.6 ps after the tree's repair (`cts-6`), -117.6 ps on 353 endpoints at global route (`grt-9`); -35.4 ps and -20.8 ps on the previous pass (`cts-5`, `grt-8`) | `cts-6`, `grt-9` |
-| Setup at SS, routed (func and shift) | met | -26.5 ps at SS in `func` on 39 endpoints (worst `u_post_bank_3.rdata[4]` to `u_router.cut_fifo[28]`) and -0.7 ps on the `corr_valid` output, met at TT, FF and in `shift`, after the ECO and 753 Vt swaps (-161.7 ps on 613 endpoints before the swaps, on the flow's extraction); -44.8 ps on 85 endpoints on eco-vt-3's layout | `signoff-10` on `eco-vt-4` |
-| Hold, routed | met | -34.8 ps at SS on 36 endpoints (post bank 0's read data into its capture registers), -7.9 ps at TT on 3, -28.6 ps at FF on 28 (the llr table SRAM's address), in both modes: the ECO repaired hold on route-6's parasitics and then routed every net again; met on eco-vt-3's layout (`signoff-8`) | `signoff-10` on `eco-vt-4` |
-| Port-register skew and clock-pin slew | within 41.65 ps of the mean; 60 ps at TT | 67.4 ps (SS), 30 of 142 over, worst the head of chain 0 (`u_llr_table.u_sram.rdata[32]`); 59.6 ps (TT), 53.2 ps (FF); clock-pin slew 91.4 ps on 2 pins; 142.1 ps at SS on eco-vt-3's layout (`signoff-8`), before the ECO pulled the late port registers to the mean | `signoff-10` |
+| Setup at SS, routed (func and shift) | met | -32.8 ps at SS in `func` on 22 endpoints (worst the core reset synchronizer's last stage into the state clock gate's enable) and -2.6 ps on the `corr_valid` output, met at TT, FF and in `shift`, after the repair on the routed parasitics, a whole detailed route and 170 Vt swaps (-86.6 ps on 199 endpoints before the swaps, on the flow's extraction); -26.5 ps on 39 endpoints on eco-vt-4's layout (`signoff-11`) | `signoff-12` on `eco-vt-5` |
+| Hold, routed | met | met at every corner in both modes: +1.5 ps at SS (post bank 0's macro output into its read-capture register), +12.6 ps at TT, +0.087 ps at FF (a scan link into the llr table); -34.8 ps at SS on 36 endpoints on eco-vt-4's layout (`signoff-11`) | `signoff-12` on `eco-vt-5` |
+| Port-register skew and clock-pin slew | within 41.65 ps of the mean; 60 ps at TT | 71.0 ps (SS), 24 of 142 over, worst `u_post_bank_0.rdata[27]`; 61.5 ps (TT), 54.6 ps (FF), worst the head of chain 0 (`u_llr_table.u_sram.rdata[32]`); clock-pin slew met (50.2 ps at TT); 67.4 ps at SS and 91.4 ps of clock-pin slew on 2 pins on eco-vt-4's layout | `signoff-12` |
 | Hold at SS and FF, global route | met | +8.6 ps (SS), +5.6 ps (FF) after 1,611 delay cells (`grt-9`); the tree's hold buffers fell from 8,468 to 2,407 with the chains ordered by clock leaf (`cts-5` against `cts-6`) | `grt-9`, `cts-6` |
 | cfg_clk setup at SS | met | +166.5 ps at global route, +1,320.6 ps placed | `cts-2`, `place-3` |
 | Shift mode, placed | met | every group met (core_clk +9,174 ps, max_delay +7,831 ps) | `place-3` |
-| core_clk skew | at most 80 ps | 514.7 ps (SS), 339.3 ps (FF) over every sink on eco-vt-4's layout, flops alone 431.8 to 677.4 ps and 272.3 to 446.0 ps; 324.6 ps, 187.8 ps on the tree database; the root clock gates are the earliest sinks | `scripts/check_skew.tcl` on `eco-vt-4` |
-| SLVT share | at most 35% of cells | 8.6% of the logic cells on eco-vt-4's layout | `scripts/check_vt_share.tcl` on `eco-vt-4` |
-| Idle against full-load standard-cell power | at most 15% | 5.2% (2.642 against 50.565 mW, TT) on eco-vt-4's layout | `scripts/check_power.py` on `eco-vt-4` |
-| Four-state reset simulation (R7) | no control output unknown after reset | passes on the synthesized and on eco-vt-4's final netlist | `tests/reset/run.sh` on `eco-vt-4` |
-| Scan shift through every chain | no bit lost or inverted | 9 chains pass on eco-vt-4's database, in the order that the tree stage wrote | `tests/scan/run.sh` on `eco-vt-4` |
-| Fixed latencies on a netlist | 1 cycle; at most 15 cycles | pass on eco-vt-4's final netlist | `tests/latency/run.sh` on `eco-vt-4` |
+| core_clk skew | at most 80 ps | 522.4 ps (SS), 344.5 ps (FF) over every sink on eco-vt-5's layout, flops alone 431.7 to 684.5 ps and 272.0 to 450.6 ps; 324.6 ps, 187.8 ps on the tree database; the root clock gates are the earliest sinks | `scripts/check_skew.tcl` on `eco-vt-5` |
+| SLVT share | at most 35% of cells | 8.7% of the logic cells on eco-vt-5's layout | `scripts/check_vt_share.tcl` on `eco-vt-5` |
+| Idle against full-load standard-cell power | at most 15% | 5.2% (2.647 against 50.695 mW, TT) on eco-vt-5's layout | `scripts/check_power.py` on `eco-vt-5` |
+| Four-state reset simulation (R7) | no control output unknown after reset | passes on the synthesized and on eco-vt-5's final netlist | `tests/reset/run.sh` on `eco-vt-5` |
+| Scan shift through every chain | no bit lost or inverted | 9 chains pass on eco-vt-5's database, in the order that the tree stage wrote | `tests/scan/run.sh` on `eco-vt-5` |
+| Fixed latencies on a netlist | 1 cycle; at most 15 cycles | pass on eco-vt-5's final netlist | `tests/latency/run.sh` on `eco-vt-5` |
 | Bench runs | all pass | 12 of 12, 17 s together | `make bench` |
-| Gate simulation | every run from random starts on both netlists | 24 of 24 (synthesized netlist and eco-vt-4's final netlist) | `signoff-10` |
-| Netlist size and structure | at most 1.5 times 104,000 cells; no unlisted latch, loop or unread input | 81,179 synthesized cells (81,171 by sign-off's count), 89,259 logic cells on the final netlist; size and structure pass | `signoff-10` |
-| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 caught (93.3%, 90%); the 4 survivors are those of `runs/mutants.rst` | `signoff-11` (default draw) |
+| Gate simulation | every run from random starts on both netlists | 24 of 24 (synthesized netlist and eco-vt-5's final netlist) | `signoff-12` |
+| Netlist size and structure | at most 1.5 times 104,000 cells; no unlisted latch, loop or unread input | 81,179 synthesized cells (81,171 by sign-off's count), 90,098 logic cells on the final netlist; size and structure pass | `signoff-12` |
+| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 caught (93.3%, 90%); the 4 survivors are those of `runs/mutants.rst` | `signoff-12` (default draw) |
 | Coverage | 90% of lines and branches | 99.2% of lines, 95.5% of branches before exclusions; 100% after | `signoff run --only coverage`, `signoff-6`; passes in `signoff-11` |
-| Crossings | every crossing listed | pass on eco-vt-4's netlist | `signoff-10` |
+| Crossings | every crossing listed | pass on eco-vt-5's netlist | `signoff-12` |
 | Early sign-off on the placed database | PARTIAL with no failure | PARTIAL: lock, placement, sdc, constrained, exceptions pass | `make early` on `place-3` |
-| Detailed routing | no marker | 0 markers after the ECO's full routing, 1 h 27 min at 12 threads, 40.3 GB peak, 931,535 um; route-6 before it: 0 markers, 1 h 33 min, 36.8 GB | `eco-7`, `route-6` |
-| Register names against the RTL (`rtl`) | every register proved | pass on eco-vt-4's netlist, 4 of 49,292 compare points on 20,000 random cycles rather than a proof | `signoff-10` |
-| DRC, LVS | pass | pass on eco-vt-4's GDS (0 markers judged in 85 of 425 windows; every database wire in the GDS) | `signoff-10` |
-| Routing rules | pass | pass, 0 markers | `signoff-11` |
-| Static IR drop, power | pass | pass; 8.37 mV (1.20%) on VDD, 8.67 mV (1.24%) on VSS, power 73.867 mW | `signoff-11` |
-| Slew and capacitance | Liberty's and the SDC's limits | slew over 0.32 ns on 107 pins at SS (worst 0.532 ns), 51 at TT, 45 at FF, after the ECO's slew repair (307 pins at SS on eco-vt-3's layout); capacitance met | `signoff-10` |
-| Whole sign-off | SIGNOFF PASS | SIGNOFF OPEN: 25 checks passed; slack, clocks and electrical open, each in `signoff/pending`; signoff-10 on the same layout ended SIGNOFF FAIL on mutants, power and ir, which stopped on a full disk | `signoff-11`, `signoff-10` (`runs/route-7.rst`) |
+| Detailed routing | no marker | 0 markers after the whole detailed route of the repaired database from its guides, 1 h 50 min at 12 threads, 39.0 GB peak, 936,286 um; eco-7 before it: 0 markers, 1 h 27 min, 40.3 GB | `eco-fix-3`, `eco-7` |
+| Register names against the RTL (`rtl`) | every register proved | pass on eco-vt-5's netlist, 4 of 49,292 compare points on 20,000 random cycles rather than a proof | `signoff-12` |
+| DRC, LVS | pass | pass on eco-vt-5's GDS (0 markers judged in 85 of 425 windows; every database wire in the GDS) | `signoff-12` |
+| Routing rules | pass | pass, 0 markers | `signoff-12` |
+| Static IR drop, power | pass | pass; 8.37 mV (1.20%) on VDD, 8.70 mV (1.24%) on VSS, power 74.029 mW | `signoff-12` |
+| Slew and capacitance | Liberty's and the SDC's limits | slew over 0.32 ns on 43 pins at SS (worst 0.600 ns), 40 at TT, 39 at FF, after eco_fix.tcl's slew repair and the whole detailed route that followed it (107 pins at SS on eco-vt-4's layout); capacitance met | `signoff-12` |
+| Whole sign-off | SIGNOFF PASS | SIGNOFF OPEN: 25 checks passed; slack, clocks and electrical open, each in `signoff/pending` | `signoff-12` (`runs/route-9.rst`) |
 
 ## Status
 
-The block is **not signed off**. This pass ran the ECO on route-6's layout
-(`eco-7`, `runs/route-7.rst`): the port registers, which the tree stage had
-balanced among themselves 90 ps after the mean clock arrival, were moved
-to earlier nets of their own clock domains (`flow/port_clocks.tcl`), the
-delay cells behind the inputs taken out, slew, setup and hold repaired,
-and the whole design routed again (0 markers). 753 Vt swaps followed
-(`eco-vt-4`). Against eco-vt-3's layout, port-register skew fell from
-142.1 ps to 67.4 ps at SS, setup from -44.8 ps on 85 endpoints to -26.5 ps
-on 39, and slew misses from 307 pins to 107; hold, met on eco-vt-3, now
-misses on 36 endpoints at SS and 28 at FF, since the ECO's hold repair
-was made on route-6's wires and every net was then routed again. The
-whole `signoff run` on eco-vt-4's layout (`signoff-10`) stopped short on a
-full disk; its repeat (`signoff-11`) ended SIGNOFF OPEN, with slack, clocks and electrical open. Every miss stands in
+The block is **not signed off**. The layout of this pass is eco-vt-5
+(`runs/route-9.rst`): on eco-vt-4's routed layout (the ECO with the port
+registers pulled to the mean and 753 Vt swaps, `runs/route-7.rst`),
+`make eco-fix` repaired slew, hold and clock-pin slew on the routed
+parasitics (`flow/eco_fix.tcl`, `runs/route-8.rst`), `flow/eco_fix_route.tcl`
+routed the whole design again in detail from the global router's guides
+(`eco-fix-3`, 0 markers), and `make eco-fix-vt` made 170 Vt swaps. The
+whole `signoff run` on it (`signoff-12`) ended SIGNOFF OPEN, with slack,
+clocks and electrical open. Against eco-vt-4's layout (`signoff-11`), hold
+is now met at every corner in both modes (from -34.8 ps at SS and
+-28.6 ps at FF), clock-pin slew is met, and slew misses fell from 107 pins
+to 43 at SS; setup went from -26.5 ps on 39 endpoints to -32.8 ps on 22,
+and port-register skew from 67.4 ps to 71.0 ps at SS. Every miss stands in
 `signoff/pending` with its figure.
 
-This pass adds a stage after the Vt swaps, `make eco-fix`
-(`flow/eco_fix.tcl`, `runs/route-8.rst`): it repairs slew, hold and
-clock-pin slew on the routed parasitics, pulls the port registers once
-more, and routes only the nets that it changes, with the other wires in
-place. On eco-vt-4's layout its repair met hold at SS and FF with 10 ps of
-margin and took setup from -26.5 ps to -21.5 ps on its parasitics
-(`eco-fix-2`). Its detailed routing stopped on DRT-1231 (a pin without
-access point) on pins of untouched nets, three times in a first try and
-twice in a second, each stop costing a sweep of the whole die, and the
-second try was stopped unfinished after an hour and a half; the final stage still takes the Vt swaps' database,
-and the figures above are eco-vt-4's.
+Routing only the repaired nets, with the other wires in place, stopped on
+DRT-1231 (a pin without access point) on untouched nets in every try
+(`eco-fix-2`, `pa1`); the router's source raises it where none of a pin's
+access points lies in the routing box, and the whole route from the guides
+has no old wires to start from (`runs/route-9.rst`, section 2).
 
 Closed:
 
@@ -104,35 +98,30 @@ Closed:
   views of the committed flow, and the project's own sign-off scripts
   (`make own-checks`, with `make own-check-cases` running each on its bad
   inputs).
-* On eco-vt-4's layout (`signoff-11`): `rtl`, crossings, routing rules, DRC, LVS, IR drop, power, grid, placement, macros, equivalence, gate simulation, the testbench, coverage and mutants pass; so do the SLVT share, idle power, the reset, scan and fixed-latency simulations.
+* On eco-vt-5's layout (`signoff-12`): hold, clock-pin slew, `rtl`, crossings, routing rules, DRC, LVS, IR drop, power, grid, placement, macros, equivalence, gate simulation, the testbench, coverage and mutants pass; so do the SLVT share, idle power, the reset, scan and fixed-latency simulations.
 
 Open:
 
-* Hold: -34.8 ps at SS on 36 endpoints, the worst post bank 0's macro
-  output into its read-capture register, whose clock arrives 677.4 ps
-  after the edge (a BUFx8 leaf above the capture gate drives 19.4 fF in
-  146.0 ps on the new routes, and the ECO's far-load buffer adds 31.5 ps);
-  -28.6 ps at FF on 28, the llr table SRAM's address inputs. Hold repair
-  after the ECO's routing needs new wires: `make eco-fix` makes that
-  repair and routes the changed nets alone; its first run (`eco-fix-2`)
-  was stopped unfinished in detailed routing after repeated DRT-1231 stops
-  (`runs/route-8.rst`, section 4).
-* Setup at SS in `func`: -26.5 ps on 39 endpoints, the worst from post
-  bank 3's read-capture registers to the router, and -0.7 ps on the
-  `corr_valid` output. Slew repair's repeaters on those read-data nets are
-  put inside the channel fence, which they do not join, and legalization
-  moves them 76 to 80 um out of it (`runs/route-7.rst`, section 3).
-* Port-register skew 67.4 ps at SS (41.65 ps allowed), 30 of 142 over: the
-  worst, the head of chain 0, hangs on its capture gate's own late net;
-  two groups of corr_data registers found no earlier net of their domain.
-  Clock-pin slew 91.4 ps at TT on 2 pins. The tree stage still balances
-  the port registers toward the latest of them; with the pull in its place
-  (trial `cts-t4`) they came within 48.1 ps of the mean on its estimates,
-  with setup 22.7 ps better after its repair. That change waits for the
-  next pass from the tree stage.
-* Slew over 0.32 ns on 107 pins at SS.
-* core_clk skew is 514.7 ps at SS over every sink (80 ps allowed); the root
-  clock gates are the earliest sinks, and the flops alone spread 245.6 ps.
+* Setup at SS in `func`: -32.8 ps on 22 endpoints, the worst the core
+  reset synchronizer's last stage (`u_clock_reset.u_core_reset.stage[1]`)
+  into the state clock gate's enable, and -2.6 ps on the `corr_valid`
+  output from the same register. The whole detailed route after the repair
+  cost 65 ps of setup that the Vt swaps won back only in part: three swaps
+  that would have turned hold cells into buffers of another footprint were
+  taken back (`runs/route-9.rst`, section 3).
+* Hold is met with little margin: +0.087 ps at FF, +1.5 ps at SS.
+* Port-register skew 71.0 ps at SS (41.65 ps allowed), 24 of 142 over: the
+  head of chain 0 and two corr_data groups found no earlier net of their
+  domain within 90 um. The tree stage still balances the port registers
+  toward the latest of them. A trial of the tree stage with the pull in its
+  place and a fence rule for repeaters driven from inside a channel
+  (`next-1`, `runs/route-9.rst`, section 5, `runs/scripts/next-1.patch`)
+  gave -105.6 ps and -5.51 ns at global route, against -117.6 ps and
+  -14.87 ns for the committed stages (`grt-9`), with hold met at both
+  corners; those changes wait for the next pass from the tree stage.
+* Slew over 0.32 ns on 43 pins at SS (worst 0.600 ns).
+* core_clk skew is 522.4 ps at SS over every sink (80 ps allowed); the root
+  clock gates are the earliest sinks, and the flops alone spread 252.8 ps.
 * The cell count is well over the plan's 52,000 (specification, section 8.1,
   gives the reason for four lanes).
 * Four mutants survive for reasons given in `runs/mutants.rst`. The chosen
