@@ -249,12 +249,14 @@ $(ECO_FIX_ODB): $(STAMPS)/eco_fix_route.sha
 # database: its whole detailed route changes every net's wires, and setup
 # at SS went from -21.5 ps on the repair's parasitics to -86.6 ps routed
 # (run eco-fix-3).
+# A swap that crosses cell families takes its own family's master at the new
+# Vt here (ECO_VT_SAME_FAMILY, run eco-vt-6).
 $(STAMPS)/eco_fix_vt.sha: $(ECO_FIX_ODB) FORCE
-	$(call stamp,$(ECO_FIX_ODB) flow/load.tcl flow/corners.tcl flow/extract.tcl flow/eco_vt.tcl constraints/func.sdc constraints/common.sdc,)
+	$(call stamp,$(ECO_FIX_ODB) flow/load.tcl flow/corners.tcl flow/extract.tcl flow/eco_vt.tcl constraints/func.sdc constraints/common.sdc,same_family=1)
 
 $(ECO_FIX_VT_ODB): $(STAMPS)/eco_fix_vt.sha
-	STEP=find INPUT_ODB=$(ECO_FIX_ODB) SWAPS=$(BUILD)/eco_fix_vt_swaps.txt $(OPENROAD_RUN) flow/eco_vt.tcl 2>&1 | tee $(LOGS)/5_8_eco_fix_vt.log
-	STEP=apply INPUT_ODB=$(ECO_FIX_ODB) OUTPUT_ODB=$@ SWAPS=$(BUILD)/eco_fix_vt_swaps.txt $(OPENROAD_RUN) flow/eco_vt.tcl 2>&1 | tee $(LOGS)/5_9_eco_fix_vt_apply.log
+	STEP=find ECO_VT_SAME_FAMILY=1 INPUT_ODB=$(ECO_FIX_ODB) SWAPS=$(BUILD)/eco_fix_vt_swaps.txt $(OPENROAD_RUN) flow/eco_vt.tcl 2>&1 | tee $(LOGS)/5_8_eco_fix_vt.log
+	STEP=apply ECO_VT_SAME_FAMILY=1 INPUT_ODB=$(ECO_FIX_ODB) OUTPUT_ODB=$@ SWAPS=$(BUILD)/eco_fix_vt_swaps.txt $(OPENROAD_RUN) flow/eco_vt.tcl 2>&1 | tee $(LOGS)/5_9_eco_fix_vt_apply.log
 
 # The final stage takes the database of those swaps; FINAL_INPUT =
 # $(ECO_VT_ODB) takes the first Vt ECO's, as in runs signoff-10 and 11.

@@ -175,6 +175,23 @@ proc take_back_other_families {} {
         regsub {_ASAP7_75t_(L|R|SL)$} $old_master {} old_base
         regsub {_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] {} new_base
         if {$old_base eq $new_base} continue
+        # With ECO_VT_SAME_FAMILY = 1 such a cell takes its own family's
+        # master at the new Vt, where the kit has one (same footprint): in
+        # eco-vt-5 three hold cells went from HB4xp67_R to BUFx4_SL, and
+        # taking them back to HB4xp67_R cost 16.8 ps of setup.
+        if {[info exists ::env(ECO_VT_SAME_FAMILY)] && $::env(ECO_VT_SAME_FAMILY)} {
+            regexp {_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] -> new_vt
+            set same [$db findMaster ${old_base}_ASAP7_75t_$new_vt]
+            if {$same ne "NULL"} {
+                puts "eco_vt: $name went from $old_master to [[$inst getMaster] getName], now [$same getName]"
+                $inst swapMaster $same
+                set cell [get_cells -quiet $name]
+                if {$cell eq ""} { error "eco_vt: no timing cell for $name" }
+                set_dont_touch $cell
+                incr reverted
+                continue
+            }
+        }
         puts "eco_vt: $name went from $old_master to [[$inst getMaster] getName], taken back"
         $inst swapMaster [$db findMaster $old_master]
         set cell [get_cells -quiet $name]
