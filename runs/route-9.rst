@@ -1,12 +1,12 @@
 .. ===========================================================================
 .. route-9.rst
 .. Ninth pass: the repair on the routed database, routed in detail from the
-.. global router's guides, Vt swaps again, and a tree-stage trial
+.. global router's guides, Vt swaps again (twice), and a tree-stage trial
 .. ===========================================================================
 
-==========================================================================
-gldpc_decoder Run Record eco-fix-3, eco-vt-5, signoff-12, next-1
-==========================================================================
+======================================================================================
+gldpc_decoder Run Record eco-fix-3, eco-vt-5, signoff-12, eco-vt-6, signoff-13, next-1
+======================================================================================
 
 1 Runs
 ======
@@ -18,7 +18,11 @@ the global router's guides with every signal wire removed
 (``flow/eco_fix_route.tcl``, run eco-fix-3). The new routing cost setup,
 so Vt swaps follow once more (``make eco-fix-vt``, the same
 ``flow/eco_vt.tcl``, run eco-vt-5), and the final stage, GDS, hand-off
-views and a whole sign-off run (signoff-12) take that database.
+views and a whole sign-off run (signoff-12) take that database. Three of
+those swaps crossed cell families and were taken back at a cost of setup;
+the Vt stage after eco-fix now gives such a cell its own family's master at
+the new Vt (``ECO_VT_SAME_FAMILY``), and run eco-vt-6 with a whole sign-off
+run on it (signoff-13) followed (section 5).
 
 All of these ran in eco-vt-4's build folder at 12 threads:
 ``make build/passh/5_6_eco_fix.odb``, then ``make eco-fix-vt`` and ``make
@@ -165,7 +169,45 @@ all 9 chains and the fixed-latency simulation pass; core_clk skew is
 522.4 ps at SS and 344.5 ps at FF over every sink (fail; flops alone 431.7
 to 684.5 ps at SS), on a tree that this pass did not change.
 
-5 Tree-stage trial (next-1)
+5 Vt swaps within the family (eco-vt-6, signoff-13)
+===================================================
+
+A trial on eco-fix-3's database in a scratch folder (vt-hb1, 8 threads)
+allowed the delay cells' own Vt variants in the Vt stage: nothing changed
+(170 swaps, -32.8 ps), since a cell that is taken back is also held
+(``set_dont_touch``). A second trial (vt-hb2), with that change kept, gave
+a cell whose swap crossed families its own family's master at the new Vt,
+and met the figures that the swaps had reached before the take-back
+(-16.0 ps, 168 swaps). The committed change is the second alone, set by ``make eco-fix-vt`` only (``ECO_VT_SAME_FAMILY = 1``),
+so that the first Vt stage (eco-vt-4) is as before::
+
+    eco_vt: hold15310 went from HB4xp67_ASAP7_75t_R to BUFx4_ASAP7_75t_SL, now HB4xp67_ASAP7_75t_SL
+    eco_vt: hold15355 went from HB4xp67_ASAP7_75t_R to BUFx4_ASAP7_75t_SL, now HB4xp67_ASAP7_75t_SL
+    eco_vt: 2 swaps to another cell family taken back
+    eco_vt: taken back, round 1: ss setup core_clk WNS    -16.0 ps  TNS     -110.3 ps  16 failing
+    eco_vt: 168 Vt swaps written to build/passh/eco_fix_vt_swaps.txt
+
+(the line "taken back" counts these cells too). Hold stayed at +1.5 ps at SS
+and +0.1 ps at FF on the flow's extraction. ``hold15310`` is the hold cell
+on the worst setup path of signoff-12 (section 4).
+
+``make handoff`` and a whole ``signoff run`` at 10 threads (50 minutes,
+beside a CI rehearsal and the project's own checks) followed
+(``runs/excerpts/signoff-13_verdict.txt``)::
+
+    SIGNOFF OPEN gldpc_decoder (not signed off): 25 passed; open: slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Setup at SS in ``func`` is -16.0 ps on 21 endpoints (0.146 ns in all),
+the worst post bank 0's read-capture register ``rdata[113]`` to
+``u_router.cut_fifo[161]``; the ``corr_valid`` output now meets (+48.8 ps).
+Every other figure is that of signoff-12: hold +1.5 ps at SS, +12.6 ps at
+TT and +0.087 ps at FF, port registers 71.0 ps from the mean at SS, slew
+over 0.32 ns on 43 pins at SS, power 74.029 mW, IR drop 1.20% and 1.24%.
+The project's own checks on eco-vt-6's layout gave the figures of section
+4 (core_clk skew 522.4 ps at SS and 344.5 ps at FF, fail; the rest pass).
+eco-vt-6 is the layout of the README and ``signoff/pending``.
+
+6 Tree-stage trial (next-1)
 ===========================
 
 next-1 ran the tree stage and global route on eco-vt-4's scan database
@@ -208,12 +250,13 @@ grt-9. The farthest moves left are repeaters whose driver is not fenced
 is unchanged by this trial, so that this pass's layout rebuilds from the
 committed files; both changes wait for the next pass from the tree stage.
 
-6 Weaknesses seen
+7 Weaknesses seen
 =================
 
 - A whole detailed route after the repair takes up to 13.7 ps of hold
   and 65 ps of setup that the repair did not see; the hold margin of the
   repair (10 ps) is about what it takes.
-- The Vt swaps can turn a hold cell into a buffer of another footprint,
-  and taking those back costs setup (-16.0 ps to -32.8 ps here).
+- The Vt swaps can turn a hold cell into a buffer of another footprint;
+  taking those back cost setup (-16.0 ps to -32.8 ps in eco-vt-5), and the
+  first Vt stage still takes them back that way.
 - The cause of three of the four DRT-1231 stops is not known (section 2).

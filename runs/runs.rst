@@ -88,6 +88,8 @@ pa1            2026-12-27  ECO         -         -         -            -       
 eco-fix-3      2026-12-27  ECO         -86.6     -3.50     -3.7 (FF)    -         0          23,726, 60%
 eco-vt-5       2026-12-27  Vt swaps    -32.8     -0.16     +0.1 (FF)    -         0          23,726, 60%
 signoff-12     2026-12-27  sign-off    -32.8     -0.18     met          -         0          eco-vt-5 database
+eco-vt-6       2026-12-27  Vt swaps    -16.0     -0.11     +0.1 (FF)    -         0          23,726, 60%
+signoff-13     2026-12-27  sign-off    -16.0     -0.15     met          -         0          eco-vt-6 database
 next-1         2026-12-27  global rt.  -105.6    -5.51     +7.7 (FF)    0         -          23,488, 60%
 =============  ==========  ==========  ========  ========  ===========  ========  =========  =====================
 
@@ -152,10 +154,12 @@ give the repair session's figures, on routed parasitics for the unchanged
 nets and estimates for the changed ones. ``route-9.rst`` covers eco-fix-3 (eco_fix.tcl's repair again, then the
 whole detailed route from the guides; its row gives the routed figures),
 eco-vt-5 (Vt swaps on its database), signoff-12 (the whole sign-off run on
-eco-vt-5's layout) and next-1 (a trial of the tree stage and global route
+eco-vt-5's layout), eco-vt-6 (the same swaps with a cell that crossed
+families kept in its own family), signoff-13 (the whole sign-off run on
+eco-vt-6's layout) and next-1 (a trial of the tree stage and global route
 with the port-register pull and a fence rule, on eco-vt-4's scan
 database; its row gives the global route's repaired estimates).
-Eco-7's, eco-vt-4's, eco-fix-3's and eco-vt-5's timing is that of the flow's
+Eco-7's, eco-vt-4's, eco-fix-3's, eco-vt-5's and eco-vt-6's timing is that of the flow's
 extraction. Route-6's and eco-vt-3's timing is that of ``flow/eco_vt.tcl``'s
 extraction, signoff-8's that of sign-off.
 Route-4's, route-5's, eco-vt-1's and eco-vt-2's timing is that of

@@ -14,8 +14,8 @@ gldpc_decoder,hold_slack_ns,8.7e-05
 gldpc_decoder,iteration_time_ratio,1
 gldpc_decoder,max_delays_ns,10.833
 gldpc_decoder,period_ns,0.833
-gldpc_decoder,power_mw,74.0288
-gldpc_decoder,setup_slack_ns,-0.032825
+gldpc_decoder,power_mw,74.0286
+gldpc_decoder,setup_slack_ns,-0.016029
 gldpc_decoder,synth_cells,81171
 gldpc_decoder,timed_endpoints,66091
 gldpc_decoder,wire_length_um,936287

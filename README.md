@@ -9,8 +9,8 @@ hardened flat on ASAP7 at 1.2 GHz (SS, 0.63 V, 100 C) with eight SRAM macros.
 
 ![Routed layout: signal wires on M3 to M7 over the macro row along the south edge](runs/route.png)
 
-The picture is the routed GDS of run `eco-vt-5`, the layout of sign-off run
-`signoff-12` (`runs/route-9.rst`, drawn by `make image-routed`): the top cell's shapes on M3 to M7, one colour a layer,
+The picture is the routed GDS of run `eco-vt-6`, the layout of sign-off run
+`signoff-13` (`runs/route-9.rst`, drawn by `make image-routed`): the top cell's shapes on M3 to M7, one colour a layer,
 supply straps on M5 to M7 included. The placed database of run `place-3`
 is drawn in `runs/place.png`.
 
@@ -24,54 +24,57 @@ described in `runs/` and listed in `runs/runs.rst`.
 |---|---|---|---|
 | Iteration time ratio (`iteration_cycles * lanes / 36864`) | at most 1.06 | 1.000 (9,216 cycles, 4 lanes) | bench `test=workload`, `make bench` |
 | Worst modelled iteration | at most 4.5% over 9,216 slots | 9,216 slots, 0 stalls (seed 2) | `runs/model.rst` |
-| Placed cells | about 52,000 | 90,098 logic cells on eco-vt-5's routed layout (89,259 on eco-vt-4's); 81,179 synthesized (`names-5`) | `signoff-12` |
+| Placed cells | about 52,000 | 90,098 logic cells on eco-vt-6's routed layout (89,259 on eco-vt-4's); 81,179 synthesized (`names-5`) | `signoff-13` |
 | Macro area | at least 9,899 um2 | 9,899.5 um2 | `place-1` |
 | Core, 1.5:1 at 53% utilization | 53% at the floorplan | core 243.648 x 162.0 um (39,471 um2) in a die of 247.968 x 166.32 um (41,242 um2) by sign-off's measure; 53.2% at the floorplan, 60% routed (23,726 um2) | `names-5`, `eco-fix-3`, `signoff-12` |
 | core_clk setup at SS, placed (func) | WNS no worse than -42 ps (5% of the period) | +11.5 ps with the committed synthesis (`names-2`); +10.9 ps, TNS 0 on the netlist of the routed layout (`place-3`) | `names-2`, `place-3`, held by `make check-timing` in CI |
 | core_clk setup at SS, clock tree and global route (func) | met | -116.6 ps after the tree's repair (`cts-6`), -117.6 ps on 353 endpoints at global route (`grt-9`); -35.4 ps and -20.8 ps on the previous pass (`cts-5`, `grt-8`) | `cts-6`, `grt-9` |
-| Setup at SS, routed (func and shift) | met | -32.8 ps at SS in `func` on 22 endpoints (worst the core reset synchronizer's last stage into the state clock gate's enable) and -2.6 ps on the `corr_valid` output, met at TT, FF and in `shift`, after the repair on the routed parasitics, a whole detailed route and 170 Vt swaps (-86.6 ps on 199 endpoints before the swaps, on the flow's extraction); -26.5 ps on 39 endpoints on eco-vt-4's layout (`signoff-11`) | `signoff-12` on `eco-vt-5` |
-| Hold, routed | met | met at every corner in both modes: +1.5 ps at SS (post bank 0's macro output into its read-capture register), +12.6 ps at TT, +0.087 ps at FF (a scan link into the llr table); -34.8 ps at SS on 36 endpoints on eco-vt-4's layout (`signoff-11`) | `signoff-12` on `eco-vt-5` |
-| Port-register skew and clock-pin slew | within 41.65 ps of the mean; 60 ps at TT | 71.0 ps (SS), 24 of 142 over, worst `u_post_bank_0.rdata[27]`; 61.5 ps (TT), 54.6 ps (FF), worst the head of chain 0 (`u_llr_table.u_sram.rdata[32]`); clock-pin slew met (50.2 ps at TT); 67.4 ps at SS and 91.4 ps of clock-pin slew on 2 pins on eco-vt-4's layout | `signoff-12` |
+| Setup at SS, routed (func and shift) | met | -16.0 ps at SS in `func` on 21 endpoints (worst post bank 0's read-capture register `rdata[113]` to the router's `cut_fifo[161]`), met at TT, FF, in `shift` and on every output, after the repair on the routed parasitics, a whole detailed route and 168 Vt swaps (-86.6 ps on 199 endpoints before the swaps, on the flow's extraction); -32.8 ps with the swaps that crossed cell families taken back (`signoff-12`), -26.5 ps on eco-vt-4's layout (`signoff-11`) | `signoff-13` on `eco-vt-6` |
+| Hold, routed | met | met at every corner in both modes: +1.5 ps at SS (post bank 0's macro output into its read-capture register), +12.6 ps at TT, +0.087 ps at FF (a scan link into the llr table); -34.8 ps at SS on 36 endpoints on eco-vt-4's layout (`signoff-11`) | `signoff-13` on `eco-vt-6` |
+| Port-register skew and clock-pin slew | within 41.65 ps of the mean; 60 ps at TT | 71.0 ps (SS), 24 of 142 over, worst `u_post_bank_0.rdata[27]`; 61.5 ps (TT), 54.6 ps (FF), worst the head of chain 0 (`u_llr_table.u_sram.rdata[32]`); clock-pin slew met (50.2 ps at TT); 67.4 ps at SS and 91.4 ps of clock-pin slew on 2 pins on eco-vt-4's layout | `signoff-13` |
 | Hold at SS and FF, global route | met | +8.6 ps (SS), +5.6 ps (FF) after 1,611 delay cells (`grt-9`); the tree's hold buffers fell from 8,468 to 2,407 with the chains ordered by clock leaf (`cts-5` against `cts-6`) | `grt-9`, `cts-6` |
 | cfg_clk setup at SS | met | +166.5 ps at global route, +1,320.6 ps placed | `cts-2`, `place-3` |
 | Shift mode, placed | met | every group met (core_clk +9,174 ps, max_delay +7,831 ps) | `place-3` |
-| core_clk skew | at most 80 ps | 522.4 ps (SS), 344.5 ps (FF) over every sink on eco-vt-5's layout, flops alone 431.7 to 684.5 ps and 272.0 to 450.6 ps; 324.6 ps, 187.8 ps on the tree database; the root clock gates are the earliest sinks | `scripts/check_skew.tcl` on `eco-vt-5` |
-| SLVT share | at most 35% of cells | 8.7% of the logic cells on eco-vt-5's layout | `scripts/check_vt_share.tcl` on `eco-vt-5` |
-| Idle against full-load standard-cell power | at most 15% | 5.2% (2.647 against 50.695 mW, TT) on eco-vt-5's layout | `scripts/check_power.py` on `eco-vt-5` |
-| Four-state reset simulation (R7) | no control output unknown after reset | passes on the synthesized and on eco-vt-5's final netlist | `tests/reset/run.sh` on `eco-vt-5` |
-| Scan shift through every chain | no bit lost or inverted | 9 chains pass on eco-vt-5's database, in the order that the tree stage wrote | `tests/scan/run.sh` on `eco-vt-5` |
-| Fixed latencies on a netlist | 1 cycle; at most 15 cycles | pass on eco-vt-5's final netlist | `tests/latency/run.sh` on `eco-vt-5` |
+| core_clk skew | at most 80 ps | 522.4 ps (SS), 344.5 ps (FF) over every sink on eco-vt-6's layout, flops alone 431.7 to 684.5 ps and 272.0 to 450.6 ps; 324.6 ps, 187.8 ps on the tree database; the root clock gates are the earliest sinks | `scripts/check_skew.tcl` on `eco-vt-6` |
+| SLVT share | at most 35% of cells | 8.7% of the logic cells on eco-vt-6's layout | `scripts/check_vt_share.tcl` on `eco-vt-6` |
+| Idle against full-load standard-cell power | at most 15% | 5.2% (2.647 against 50.695 mW, TT) on eco-vt-6's layout | `scripts/check_power.py` on `eco-vt-6` |
+| Four-state reset simulation (R7) | no control output unknown after reset | passes on the synthesized and on eco-vt-6's final netlist | `tests/reset/run.sh` on `eco-vt-6` |
+| Scan shift through every chain | no bit lost or inverted | 9 chains pass on eco-vt-6's database, in the order that the tree stage wrote | `tests/scan/run.sh` on `eco-vt-6` |
+| Fixed latencies on a netlist | 1 cycle; at most 15 cycles | pass on eco-vt-6's final netlist | `tests/latency/run.sh` on `eco-vt-6` |
 | Bench runs | all pass | 12 of 12, 17 s together | `make bench` |
-| Gate simulation | every run from random starts on both netlists | 24 of 24 (synthesized netlist and eco-vt-5's final netlist) | `signoff-12` |
-| Netlist size and structure | at most 1.5 times 104,000 cells; no unlisted latch, loop or unread input | 81,179 synthesized cells (81,171 by sign-off's count), 90,098 logic cells on the final netlist; size and structure pass | `signoff-12` |
-| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 caught (93.3%, 90%); the 4 survivors are those of `runs/mutants.rst` | `signoff-12` (default draw) |
+| Gate simulation | every run from random starts on both netlists | 24 of 24 (synthesized netlist and eco-vt-6's final netlist) | `signoff-13` |
+| Netlist size and structure | at most 1.5 times 104,000 cells; no unlisted latch, loop or unread input | 81,179 synthesized cells (81,171 by sign-off's count), 90,098 logic cells on the final netlist; size and structure pass | `signoff-13` |
+| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 caught (93.3%, 90%); the 4 survivors are those of `runs/mutants.rst` | `signoff-13` (default draw) |
 | Coverage | 90% of lines and branches | 99.2% of lines, 95.5% of branches before exclusions; 100% after | `signoff run --only coverage`, `signoff-6`; passes in `signoff-11` |
-| Crossings | every crossing listed | pass on eco-vt-5's netlist | `signoff-12` |
+| Crossings | every crossing listed | pass on eco-vt-6's netlist | `signoff-13` |
 | Early sign-off on the placed database | PARTIAL with no failure | PARTIAL: lock, placement, sdc, constrained, exceptions pass | `make early` on `place-3` |
 | Detailed routing | no marker | 0 markers after the whole detailed route of the repaired database from its guides, 1 h 50 min at 12 threads, 39.0 GB peak, 936,286 um; eco-7 before it: 0 markers, 1 h 27 min, 40.3 GB | `eco-fix-3`, `eco-7` |
-| Register names against the RTL (`rtl`) | every register proved | pass on eco-vt-5's netlist, 4 of 49,292 compare points on 20,000 random cycles rather than a proof | `signoff-12` |
-| DRC, LVS | pass | pass on eco-vt-5's GDS (0 markers judged in 85 of 425 windows; every database wire in the GDS) | `signoff-12` |
-| Routing rules | pass | pass, 0 markers | `signoff-12` |
-| Static IR drop, power | pass | pass; 8.37 mV (1.20%) on VDD, 8.70 mV (1.24%) on VSS, power 74.029 mW | `signoff-12` |
-| Slew and capacitance | Liberty's and the SDC's limits | slew over 0.32 ns on 43 pins at SS (worst 0.600 ns), 40 at TT, 39 at FF, after eco_fix.tcl's slew repair and the whole detailed route that followed it (107 pins at SS on eco-vt-4's layout); capacitance met | `signoff-12` |
-| Whole sign-off | SIGNOFF PASS | SIGNOFF OPEN: 25 checks passed; slack, clocks and electrical open, each in `signoff/pending` | `signoff-12` (`runs/route-9.rst`) |
+| Register names against the RTL (`rtl`) | every register proved | pass on eco-vt-6's netlist, 4 of 49,292 compare points on 20,000 random cycles rather than a proof | `signoff-13` |
+| DRC, LVS | pass | pass on eco-vt-6's GDS (0 markers judged in 85 of 425 windows; every database wire in the GDS) | `signoff-13` |
+| Routing rules | pass | pass, 0 markers | `signoff-13` |
+| Static IR drop, power | pass | pass; 8.37 mV (1.20%) on VDD, 8.70 mV (1.24%) on VSS, power 74.029 mW | `signoff-13` |
+| Slew and capacitance | Liberty's and the SDC's limits | slew over 0.32 ns on 43 pins at SS (worst 0.600 ns), 40 at TT, 39 at FF, after eco_fix.tcl's slew repair and the whole detailed route that followed it (107 pins at SS on eco-vt-4's layout); capacitance met | `signoff-13` |
+| Whole sign-off | SIGNOFF PASS | SIGNOFF OPEN: 25 checks passed; slack, clocks and electrical open, each in `signoff/pending` | `signoff-13` (`runs/route-9.rst`); `signoff-12` on eco-vt-5 the same |
 
 ## Status
 
-The block is **not signed off**. The layout of this pass is eco-vt-5
+The block is **not signed off**. The layout of this pass is eco-vt-6
 (`runs/route-9.rst`): on eco-vt-4's routed layout (the ECO with the port
 registers pulled to the mean and 753 Vt swaps, `runs/route-7.rst`),
 `make eco-fix` repaired slew, hold and clock-pin slew on the routed
 parasitics (`flow/eco_fix.tcl`, `runs/route-8.rst`), `flow/eco_fix_route.tcl`
 routed the whole design again in detail from the global router's guides
-(`eco-fix-3`, 0 markers), and `make eco-fix-vt` made 170 Vt swaps. The
-whole `signoff run` on it (`signoff-12`) ended SIGNOFF OPEN, with slack,
-clocks and electrical open. Against eco-vt-4's layout (`signoff-11`), hold
-is now met at every corner in both modes (from -34.8 ps at SS and
--28.6 ps at FF), clock-pin slew is met, and slew misses fell from 107 pins
-to 43 at SS; setup went from -26.5 ps on 39 endpoints to -32.8 ps on 22,
-and port-register skew from 67.4 ps to 71.0 ps at SS. Every miss stands in
-`signoff/pending` with its figure.
+(`eco-fix-3`, 0 markers), and `make eco-fix-vt` made 168 Vt swaps, a cell
+whose swap crossed families keeping its own family at the new Vt. The
+whole `signoff run` on it (`signoff-13`) ended SIGNOFF OPEN, with slack,
+clocks and electrical open; so did `signoff-12` on eco-vt-5, the same
+layout with those cells taken back to their old masters. Against eco-vt-4's
+layout (`signoff-11`), hold is now met at every corner in both modes (from
+-34.8 ps at SS and -28.6 ps at FF), the `corr_valid` output and
+clock-pin slew are met, setup went from -26.5 ps on 39 endpoints to
+-16.0 ps on 21, and slew misses fell from 107 pins to 43 at SS;
+port-register skew went from 67.4 ps to 71.0 ps at SS. Every miss stands
+in `signoff/pending` with its figure.
 
 Routing only the repaired nets, with the other wires in place, stopped on
 DRT-1231 (a pin without access point) on untouched nets in every try
@@ -98,17 +101,14 @@ Closed:
   views of the committed flow, and the project's own sign-off scripts
   (`make own-checks`, with `make own-check-cases` running each on its bad
   inputs).
-* On eco-vt-5's layout (`signoff-12`): hold, clock-pin slew, `rtl`, crossings, routing rules, DRC, LVS, IR drop, power, grid, placement, macros, equivalence, gate simulation, the testbench, coverage and mutants pass; so do the SLVT share, idle power, the reset, scan and fixed-latency simulations.
+* On eco-vt-6's layout (`signoff-13`): hold, clock-pin slew, `rtl`, crossings, routing rules, DRC, LVS, IR drop, power, grid, placement, macros, equivalence, gate simulation, the testbench, coverage and mutants pass; so do the SLVT share, idle power, the reset, scan and fixed-latency simulations.
 
 Open:
 
-* Setup at SS in `func`: -32.8 ps on 22 endpoints, the worst the core
-  reset synchronizer's last stage (`u_clock_reset.u_core_reset.stage[1]`)
-  into the state clock gate's enable, and -2.6 ps on the `corr_valid`
-  output from the same register. The whole detailed route after the repair
-  cost 65 ps of setup that the Vt swaps won back only in part: three swaps
-  that would have turned hold cells into buffers of another footprint were
-  taken back (`runs/route-9.rst`, section 3).
+* Setup at SS in `func`: -16.0 ps on 21 endpoints, the worst post bank 0's
+  read-capture register `rdata[113]` to the router's `cut_fifo[161]`. The
+  whole detailed route after the repair cost 65 ps of setup that the Vt
+  swaps won back in part (`runs/route-9.rst`, sections 3 and 5).
 * Hold is met with little margin: +0.087 ps at FF, +1.5 ps at SS.
 * Port-register skew 71.0 ps at SS (41.65 ps allowed), 24 of 142 over: the
   head of chain 0 and two corr_data groups found no earlier net of their
