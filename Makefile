@@ -146,6 +146,10 @@ ECO_FIX_PLACED_ODB = $(BUILD)/5_6_eco_fix_placed.odb
 ECO_FIX_ODB        = $(BUILD)/5_6_eco_fix.odb
 ECO_FIX_SPEF       = $(REPORTS)/eco_fix_routed.spef
 ECO_FIX_VT_ODB     = $(BUILD)/5_8_eco_fix_vt.odb
+ECO_FIX2_PLACED_ODB = $(BUILD)/5_10_eco_fix2_placed.odb
+ECO_FIX2_ODB       = $(BUILD)/5_10_eco_fix2.odb
+ECO_FIX2_SPEF      = $(REPORTS)/eco_fix2_routed.spef
+ECO_FIX2_VT_ODB    = $(BUILD)/5_12_eco_fix2_vt.odb
 FINAL_ODB          = $(BUILD)/6_final.odb
 FINAL_DEF          = $(BUILD)/6_final.def
 FINAL_VERILOG      = $(BUILD)/6_final.v
@@ -173,7 +177,7 @@ STREAM_LEFS        = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
                      $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram_32x46.lef
 STREAM_GDS         = $(foreach tag,$(VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
 
-.PHONY: scan cts grt route eco eco-vt eco-fix eco-fix-vt final gds handoff signoff cts-timing final-timing
+.PHONY: scan cts grt route eco eco-vt eco-fix eco-fix-vt eco-fix-2 eco-fix-2-vt final gds handoff signoff cts-timing final-timing
 
 $(STAMPS)/scan.sha: $(PLACE_ODB) FORCE
 	$(call stamp,$(PLACE_ODB) flow/load.tcl flow/scan.tcl constraints/func.sdc constraints/common.sdc,)
@@ -226,41 +230,50 @@ $(ECO_VT_ODB): $(STAMPS)/eco_vt.sha
 	STEP=find INPUT_ODB=$(ECO_VT_INPUT) SWAPS=$(BUILD)/eco_vt_swaps.txt $(OPENROAD_RUN) flow/eco_vt.tcl 2>&1 | tee $(LOGS)/5_4_eco_vt.log
 	STEP=apply INPUT_ODB=$(ECO_VT_INPUT) OUTPUT_ODB=$@ SWAPS=$(BUILD)/eco_vt_swaps.txt $(OPENROAD_RUN) flow/eco_vt.tcl 2>&1 | tee $(LOGS)/5_5_eco_vt_apply.log
 
-# Hold, slew and clock-pin slew repaired on the Vt ECO's routed database
-# (eco_fix.tcl), in two sessions: extraction, then repair with incremental
-# global routing. eco_fix_route.tcl then routes the whole design in detail
-# from the global router's guides.
+# Hold, slew and clock-pin slew repaired on a routed database (eco_fix.tcl),
+# in two sessions: extraction, then repair with incremental global routing.
+# eco_fix_route.tcl then routes the whole design in detail from the global
+# router's guides. Its whole detailed route changes every net's wires, and
+# setup at SS went from -21.5 ps on the repair's parasitics to -86.6 ps
+# routed (run eco-fix-3), so setup and hold are repaired by Vt swaps once
+# more (eco_vt.tcl). A swap that crosses cell families takes its own
+# family's master at the new Vt here (ECO_VT_SAME_FAMILY, run eco-vt-6).
+# $(1) round (ECO_FIX_ROUND), $(2) tag of stamps and logs, $(3) input,
+# $(4) repaired database, $(5) routed, $(6) swapped, $(7) extracted SPEF,
+# $(8) to $(11) numbers of the repair's, route's, swaps' and apply's logs.
+define eco_fix_round
+$$(STAMPS)/$(2).sha: $(3) FORCE
+	$$(call stamp,$(3) flow/load.tcl flow/corners.tcl flow/extract.tcl flow/balance.tcl flow/port_clocks.tcl flow/eco_common.tcl flow/eco_fix.tcl constraints/func.sdc constraints/common.sdc,$(if $(filter-out 1,$(1)),round=$(1)))
+
+$(4): $$(STAMPS)/$(2).sha
+	STEP=extract ECO_FIX_ROUND=$(1) INPUT_ODB=$(3) ECO_FIX_SPEF=$(7) $$(OPENROAD_RUN) flow/eco_fix.tcl 2>&1 | tee $$(LOGS)/$(8)_$(2)_extract.log
+	STEP=repair ECO_FIX_ROUND=$(1) INPUT_ODB=$(3) OUTPUT_ODB=$$@ ECO_FIX_SPEF=$(7) $$(OPENROAD_RUN) flow/eco_fix.tcl 2>&1 | tee $$(LOGS)/$(8)_$(2)_repair.log
+
+$$(STAMPS)/$(2)_route.sha: $(4) FORCE
+	$$(call stamp,$(4) flow/load.tcl flow/corners.tcl flow/extract.tcl flow/eco_common.tcl flow/eco_fix_route.tcl constraints/func.sdc constraints/common.sdc,$(if $(filter-out 1,$(1)),round=$(1)))
+
+$(5): $$(STAMPS)/$(2)_route.sha
+	ECO_FIX_ROUND=$(1) INPUT_ODB=$(4) OUTPUT_ODB=$$@ $$(OPENROAD_RUN) flow/eco_fix_route.tcl 2>&1 | tee $$(LOGS)/$(9)_$(2)_route.log
+
+$$(STAMPS)/$(2)_vt.sha: $(5) FORCE
+	$$(call stamp,$(5) flow/load.tcl flow/corners.tcl flow/extract.tcl flow/eco_vt.tcl constraints/func.sdc constraints/common.sdc,same_family=1)
+
+$(6): $$(STAMPS)/$(2)_vt.sha
+	STEP=find ECO_VT_SAME_FAMILY=1 INPUT_ODB=$(5) SWAPS=$$(BUILD)/$(2)_vt_swaps.txt $$(OPENROAD_RUN) flow/eco_vt.tcl 2>&1 | tee $$(LOGS)/$(10)_$(2)_vt.log
+	STEP=apply ECO_VT_SAME_FAMILY=1 INPUT_ODB=$(5) OUTPUT_ODB=$$@ SWAPS=$$(BUILD)/$(2)_vt_swaps.txt $$(OPENROAD_RUN) flow/eco_vt.tcl 2>&1 | tee $$(LOGS)/$(11)_$(2)_vt_apply.log
+endef
+
+# Round 1 on the first Vt stage's database (runs eco-fix-3 and eco-vt-6).
 ECO_FIX_INPUT     ?= $(ECO_VT_ODB)
+$(eval $(call eco_fix_round,1,eco_fix,$(ECO_FIX_INPUT),$(ECO_FIX_PLACED_ODB),$(ECO_FIX_ODB),$(ECO_FIX_VT_ODB),$(ECO_FIX_SPEF),5_6,5_7,5_8,5_9))
 
-$(STAMPS)/eco_fix.sha: $(ECO_FIX_INPUT) FORCE
-	$(call stamp,$(ECO_FIX_INPUT) flow/load.tcl flow/corners.tcl flow/extract.tcl flow/balance.tcl flow/port_clocks.tcl flow/eco_common.tcl flow/eco_fix.tcl constraints/func.sdc constraints/common.sdc,)
+# Round 2 on round 1's swaps, with the changes that eco_fix.tcl lists for it.
+$(eval $(call eco_fix_round,2,eco_fix2,$(ECO_FIX_VT_ODB),$(ECO_FIX2_PLACED_ODB),$(ECO_FIX2_ODB),$(ECO_FIX2_VT_ODB),$(ECO_FIX2_SPEF),5_10,5_11,5_12,5_13))
 
-$(ECO_FIX_PLACED_ODB): $(STAMPS)/eco_fix.sha
-	STEP=extract INPUT_ODB=$(ECO_FIX_INPUT) ECO_FIX_SPEF=$(ECO_FIX_SPEF) $(OPENROAD_RUN) flow/eco_fix.tcl 2>&1 | tee $(LOGS)/5_6_eco_fix_extract.log
-	STEP=repair INPUT_ODB=$(ECO_FIX_INPUT) OUTPUT_ODB=$@ ECO_FIX_SPEF=$(ECO_FIX_SPEF) $(OPENROAD_RUN) flow/eco_fix.tcl 2>&1 | tee $(LOGS)/5_6_eco_fix_repair.log
-
-$(STAMPS)/eco_fix_route.sha: $(ECO_FIX_PLACED_ODB) FORCE
-	$(call stamp,$(ECO_FIX_PLACED_ODB) flow/load.tcl flow/corners.tcl flow/extract.tcl flow/eco_common.tcl flow/eco_fix_route.tcl constraints/func.sdc constraints/common.sdc,)
-
-$(ECO_FIX_ODB): $(STAMPS)/eco_fix_route.sha
-	INPUT_ODB=$(ECO_FIX_PLACED_ODB) OUTPUT_ODB=$@ $(OPENROAD_RUN) flow/eco_fix_route.tcl 2>&1 | tee $(LOGS)/5_7_eco_fix_route.log
-
-# Setup and hold by Vt swaps once more (eco_vt.tcl) on eco_fix_route.tcl's
-# database: its whole detailed route changes every net's wires, and setup
-# at SS went from -21.5 ps on the repair's parasitics to -86.6 ps routed
-# (run eco-fix-3).
-# A swap that crosses cell families takes its own family's master at the new
-# Vt here (ECO_VT_SAME_FAMILY, run eco-vt-6).
-$(STAMPS)/eco_fix_vt.sha: $(ECO_FIX_ODB) FORCE
-	$(call stamp,$(ECO_FIX_ODB) flow/load.tcl flow/corners.tcl flow/extract.tcl flow/eco_vt.tcl constraints/func.sdc constraints/common.sdc,same_family=1)
-
-$(ECO_FIX_VT_ODB): $(STAMPS)/eco_fix_vt.sha
-	STEP=find ECO_VT_SAME_FAMILY=1 INPUT_ODB=$(ECO_FIX_ODB) SWAPS=$(BUILD)/eco_fix_vt_swaps.txt $(OPENROAD_RUN) flow/eco_vt.tcl 2>&1 | tee $(LOGS)/5_8_eco_fix_vt.log
-	STEP=apply ECO_VT_SAME_FAMILY=1 INPUT_ODB=$(ECO_FIX_ODB) OUTPUT_ODB=$@ SWAPS=$(BUILD)/eco_fix_vt_swaps.txt $(OPENROAD_RUN) flow/eco_vt.tcl 2>&1 | tee $(LOGS)/5_9_eco_fix_vt_apply.log
-
-# The final stage takes the database of those swaps; FINAL_INPUT =
-# $(ECO_VT_ODB) takes the first Vt ECO's, as in runs signoff-10 and 11.
-FINAL_INPUT       ?= $(ECO_FIX_VT_ODB)
+# The final stage takes the database of round 2's swaps. FINAL_INPUT =
+# $(ECO_FIX_VT_ODB) takes round 1's, as in runs signoff-12 and 13, and
+# $(ECO_VT_ODB) the first Vt ECO's, as in runs signoff-10 and 11.
+FINAL_INPUT       ?= $(ECO_FIX2_VT_ODB)
 
 $(STAMPS)/final.sha: $(FINAL_INPUT) FORCE
 	$(call stamp,$(FINAL_INPUT) flow/load.tcl flow/final.tcl,vt="$(ASAP7_USE_VT)")
@@ -306,6 +319,8 @@ eco: $(ECO_ODB)
 eco-vt: $(ECO_VT_ODB)
 eco-fix: $(ECO_FIX_ODB)
 eco-fix-vt: $(ECO_FIX_VT_ODB)
+eco-fix-2: $(ECO_FIX2_ODB)
+eco-fix-2-vt: $(ECO_FIX2_VT_ODB)
 final: $(FINAL_ODB)
 gds: $(FINAL_GDS)
 

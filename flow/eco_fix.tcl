@@ -15,6 +15,11 @@
 #   legalizes the new and resized cells with the old ones held, removes the
 #   wires of every net whose pins changed or moved, routes those nets
 #   globally (incremental) and writes the database.
+#
+# ECO_FIX_ROUND = 1 (the default) is the repair of run eco-fix-3 on the first
+# Vt stage's database. ECO_FIX_ROUND = 2 repairs once more on the database of
+# the Vt swaps after that repair's route (make eco-fix-2), with the changes
+# listed at the repair below; its reports carry the tag eco_fix2.
 
 source [file join [file dirname [info script]] load.tcl]
 source [file join [file dirname [info script]] corners.tcl]
@@ -24,6 +29,9 @@ source [file join [file dirname [info script]] port_clocks.tcl]
 source [file join [file dirname [info script]] eco_common.tcl]
 
 set step $::env(STEP)
+set round [expr {[info exists ::env(ECO_FIX_ROUND)] ? $::env(ECO_FIX_ROUND) : 1}]
+if {$round ni {1 2}} { error "eco_fix: ECO_FIX_ROUND is 1 or 2, not $round" }
+set tag [expr {$round == 1 ? "eco_fix" : "eco_fix$round"}]
 set reports $::env(REPORTS)
 set spef $::env(ECO_FIX_SPEF)
 
@@ -95,8 +103,39 @@ puts "eco_fix: $upsized clock drivers upsized"
 # parasitics to an estimate, and on eco-vt-4's layout it went from -26.5 ps
 # to -223.2 ps on those estimates. Hold repair may use the kit's delay cells.
 unset_dont_use [get_lib_cells {HB1xp67_* HB2xp67_* HB3xp67_* HB4xp67_*}]
-repair_design -slew_margin 10 -cap_margin 10
-repair_timing -hold -hold_margin 10 -setup_margin 0
+if {$round == 1} {
+    repair_design -slew_margin 10 -cap_margin 10
+    repair_timing -hold -hold_margin 10 -setup_margin 0
+} else {
+    # Round 2, from what signoff-13 measured on round 1's layout:
+    # - The functional constraints hold test_mode at 0, and repair_design
+    #   passes over a net that carries a constant: 22 of the 43 pins over
+    #   the slew limit were SE pins of clock gates on one test_mode net
+    #   (net9968, a BUFx16f driving 43 pins over 146 by 81 um, 0.458 ns),
+    #   which a repair_design session on that layout left as it was. Sign-off
+    #   checks slew on every net, so test_mode is free during slew repair.
+    # - The other 21 came out of round 1's repair, with its margin of 10%,
+    #   and the whole detailed route after it over the limit; the margin is
+    #   now 20%.
+    # - The worst of them (0.600 ns) is at the far end of a net that also
+    #   feeds a hold cell, so slew is repaired again after hold repair.
+    # - The whole detailed route took up to 8.7 ps of hold at SS and 13.7 ps
+    #   at FF (run eco-fix-3), and the repair's margin was 10 ps; it is now
+    #   12 ps. On round 1's layout 178 endpoints at FF had less than 10 ps
+    #   and 1,715 less than 15 ps (560 of them scan inputs), so 15 ps would
+    #   add hold cells by the thousand.
+    # A session on round 1's routed layout with test_mode free and the 20%
+    # margin found 99 slew violations and buffered 95 nets, net9968 among
+    # them.
+    proc repair_slew_all_nets {} {
+        unset_case_analysis [get_ports test_mode]
+        repair_design -slew_margin 20 -cap_margin 10
+        set_case_analysis 0 [get_ports test_mode]
+    }
+    repair_slew_all_nets
+    repair_timing -hold -hold_margin 12 -setup_margin 0
+    repair_slew_all_nets
+}
 report_corner_slack "eco_fix: repaired"
 
 # ------------------------------------------------------------------------------
@@ -125,6 +164,6 @@ puts "eco_fix: $rerouted nets to route again"
 # See eco_common.tcl: this did not spare the router's stops.
 puts "eco_fix: [destroy_neighbour_wires $cells_before 0.3] nets of the cells beside them to route again"
 set start [clock seconds]
-global_route -end_incremental -congestion_report_file $reports/congestion_eco_fix.rpt
+global_route -end_incremental -congestion_report_file $reports/congestion_$tag.rpt
 puts "eco_fix: incremental global route in [expr {[clock seconds] - $start}] s"
 write_db $::env(OUTPUT_ODB)

@@ -30,6 +30,9 @@ read_db $::env(INPUT_ODB)
 set_parasitics
 set block [ord::get_db_block]
 set reports $::env(REPORTS)
+# Report names carry the round's tag (see eco_fix.tcl).
+set round [expr {[info exists ::env(ECO_FIX_ROUND)] ? $::env(ECO_FIX_ROUND) : 1}]
+set tag [expr {$round == 1 ? "eco_fix" : "eco_fix$round"}]
 
 set open [count_open_nets]
 puts "eco_fix_route: $open nets without wires"
@@ -49,12 +52,12 @@ puts "eco_fix_route: wires of $destroyed more nets destroyed"
 
 set start [clock seconds]
 detailed_route \
-    -output_drc $reports/5_eco_fix_drc.rpt \
+    -output_drc $reports/5_${tag}_drc.rpt \
     -drc_report_iter_step 5 \
     -droute_end_iter 64 \
     -verbose 1
 puts "eco_fix_route: detailed route in [expr {[clock seconds] - $start}] s"
-check_antennas -report_file $reports/eco_fix_antennas.rpt
+check_antennas -report_file $reports/${tag}_antennas.rpt
 if {![design_is_routed]} { error "eco_fix_route: some nets are not routed" }
 report_design_area
 
@@ -64,5 +67,5 @@ write_db $::env(OUTPUT_ODB)
 
 read_flow_sdc
 unset -nocomplain ::env(SPEF_SS) ::env(SPEF_FF)
-read_routed_parasitics $reports/eco_fix_final.spef
+read_routed_parasitics $reports/${tag}_final.spef
 report_corner_slack "eco_fix_route: routed"
