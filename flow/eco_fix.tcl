@@ -82,7 +82,9 @@ global_route -start_incremental
 # before the pull and again on the pull's new nets.
 set upsized [upsize_slow_clock_drivers 75.0 eco_fix]
 report_port_registers core_clk "eco_fix: routed"
-set pulled [pull_port_clocks core_clk 15e-12 25e-12 90 eco_fix]
+# The pull names its buffers and nets after the round's tag: round 1's names
+# are taken on round 2's input.
+set pulled [pull_port_clocks core_clk 15e-12 25e-12 90 $tag]
 if {[llength $pulled] || $upsized} {
     estimate_parasitics -placement
     read_spef -corner ss $spef

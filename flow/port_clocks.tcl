@@ -126,9 +126,11 @@ proc pull_port_clocks {clock tolerance stage reach prefix} {
         # insert_buffer stopped on EST-0104 (inconsistent parasitics) after
         # the first registers had moved. The caller estimates again.
         set buffer [odb::dbInst_create $block $master ${prefix}_port_pull_buffer_${count}_]
+        if {$buffer eq "NULL"} { error "$prefix: cannot make ${prefix}_port_pull_buffer_${count}_ (name in use?)" }
         $buffer setLocation $x $y
         $buffer setPlacementStatus PLACED
         set new_net [odb::dbNet_create $block ${prefix}_port_pull_net_${count}_]
+        if {$new_net eq "NULL"} { error "$prefix: cannot make ${prefix}_port_pull_net_${count}_ (name in use?)" }
         $new_net setSigType CLOCK
         [$buffer findITerm A] connect $to
         [$buffer findITerm Y] connect $new_net

@@ -1,0 +1,291 @@
+# ------------------------------------------------------------------------------
+# clock_vt.tcl: Vt swaps in the clock tree for setup and port skew, no new wires
+# ------------------------------------------------------------------------------
+
+# The read-capture registers of the post banks take their clock late: on
+# eco-vt-6's layout (signoff-13) post bank 0's at 0.660 ns at SS against
+# 0.389 ns at the router registers that their data feeds, which made the worst
+# setup path (-16.0 ps, rdata[113] to cut_fifo[161]), while the paths from
+# the SRAM outputs into them had 430 ps or more of setup slack at SS. The same
+# late registers stand among the port registers that are farthest from the
+# mean arrival (rdata[27], 71.0 ps after it).
+#
+# A clock buffer or clock gate that goes to a faster Vt (RVT to LVT to SLVT)
+# brings every register below it earlier, and one that goes to a slower Vt
+# later; the cells keep their footprint, so every pin and wire stays where
+# it is (see eco_vt.tcl). This stage tries such swaps on the clock paths of
+# the failing setup paths (the launching register's own branch faster, the
+# capturing register's slower) and of the port registers that stand more
+# than the target from the mean (a late one's branch faster, an early one's
+# slower), nearest the register first. A swap stays where it lowers the
+# cost below and keeps:
+#   - hold at SS and FF no worse than the lower of its value before the
+#     stage and 3 ps;
+#   - the slew at every clock pin that the cell drives at SS within 60 ps,
+#     or no worse than before;
+# and is taken back otherwise. The cost, in ps, is four times the worst
+# negative setup slack at SS, plus the total negative setup slack at SS,
+# plus four times each corner's (SS, FF) excess of the worst port register
+# over the target of PORT_TARGET ps (default 38, under sign-off's 41.65).
+#
+# STEP=find extracts the routed database, makes the swaps and writes them to
+# SWAPS; eco_vt.tcl's STEP=apply makes them on the routed database.
+
+source [file join [file dirname [info script]] load.tcl]
+source [file join [file dirname [info script]] corners.tcl]
+source [file join [file dirname [info script]] extract.tcl]
+source [file join [file dirname [info script]] balance.tcl]
+
+if {$::env(STEP) ne "find"} { error "clock_vt: STEP is find, not $::env(STEP); eco_vt.tcl applies the swaps" }
+set swaps_file $::env(SWAPS)
+set port_target [expr {[info exists ::env(PORT_TARGET)] ? $::env(PORT_TARGET) : 38.0}]
+set rounds [expr {[info exists ::env(CLOCK_VT_ROUNDS)] ? $::env(CLOCK_VT_ROUNDS) : 3}]
+set clock core_clk
+
+read_corner_views
+read_db $::env(INPUT_ODB)
+read_flow_sdc
+set_parasitics
+set reports $::env(REPORTS)
+read_routed_parasitics $reports/clock_vt.spef
+report_corner_slack "clock_vt: routed"
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set before {}
+foreach inst [$block getInsts] { dict set before [$inst getName] [[$inst getMaster] getName] }
+
+# ------------------------------------------------------------------------------
+# Clock paths and Vt variants
+# ------------------------------------------------------------------------------
+
+# Cells from a register's clock pin up to the clock port, nearest first
+proc clock_path_cells {inst} {
+    set iterm [$inst findITerm CLK]
+    if {$iterm eq "NULL"} { error "clock_vt: [$inst getName] has no CLK pin" }
+    set cells {}
+    set net [$iterm getNet]
+    for {set depth 0} {$depth < 64} {incr depth} {
+        if {$net eq "NULL" || [llength [$net getBTerms]]} { return $cells }
+        set driver ""
+        foreach it [$net getITerms] { if {[$it isOutputSignal]} { set driver $it; break } }
+        if {$driver eq ""} { error "clock_vt: clock net [$net getName] has no driver" }
+        set cell [$driver getInst]
+        lappend cells [$cell getName]
+        set input [$cell findITerm A]
+        if {$input eq "NULL"} { set input [$cell findITerm CLK] }
+        if {$input eq "NULL"} { error "clock_vt: [$cell getName] on the clock path has no A or CLK pin" }
+        set net [$input getNet]
+    }
+    error "clock_vt: no clock port above [$inst getName] within 64 levels"
+}
+
+# The same cell at the next faster or slower Vt, or "" where the kit has none
+proc vt_variant {inst direction} {
+    set order {R L SL}
+    set name [[$inst getMaster] getName]
+    if {![regexp {^(.*)_ASAP7_75t_(L|R|SL)$} $name -> base vt]} { return "" }
+    set index [expr {[lsearch -exact $order $vt] + ($direction eq "faster" ? 1 : -1)}]
+    if {$index < 0 || $index >= [llength $order]} { return "" }
+    set master [[ord::get_db] findMaster ${base}_ASAP7_75t_[lindex $order $index]]
+    if {$master eq "NULL"} { return "" }
+    set old [$inst getMaster]
+    if {[$old getWidth] != [$master getWidth] || [$old getHeight] != [$master getHeight]} { return "" }
+    return $master
+}
+
+# ------------------------------------------------------------------------------
+# What a swap is judged by
+# ------------------------------------------------------------------------------
+
+proc setup_state {} {
+    set worst 0.0
+    set total 0.0
+    set failing 0
+    foreach path [find_timing_paths -path_delay max -scenes ss -slack_max 0 -group_path_count 100000 -endpoint_path_count 1] {
+        set slack [expr {[$path slack] * 1e12}]
+        set worst [expr {min($worst, $slack)}]
+        set total [expr {$total + $slack}]
+        incr failing
+    }
+    return [list $worst $total $failing]
+}
+
+proc hold_worst {} {
+    set worst 1e30
+    foreach corner {ss ff} {
+        foreach path [find_timing_paths -path_delay min -scenes $corner -group_path_count 1] {
+            set worst [expr {min($worst, [$path slack] * 1e12)}]
+        }
+    }
+    return $worst
+}
+
+# Worst port register from the mean over all registers, in ps, at ss and ff
+proc port_spread {} {
+    global clock port_pins
+    set means {}
+    dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] $clock] {
+        foreach corner {ss ff} { dict lappend means $corner [dict get $corners $corner] }
+    }
+    set spread {}
+    foreach corner {ss ff} {
+        set mean [mean [dict get $means $corner]]
+        set worst 0.0
+        foreach pin $port_pins {
+            set times [::clock_arrival::at_vertex [lindex [[get_pins $pin] vertices] 0] rise]
+            set arrival [dict get [lindex [dict values $times] 0] $corner]
+            set worst [expr {max($worst, abs($arrival - $mean))}]
+        }
+        dict set spread $corner [list [expr {$worst * 1e12}] [expr {$mean * 1e12}]]
+    }
+    return $spread
+}
+
+proc port_offsets {} {
+    global clock port_pins
+    set times {}
+    dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] $clock] {
+        lappend times [dict get $corners ss]
+    }
+    set mean [mean $times]
+    set offsets {}
+    foreach pin $port_pins {
+        set times [::clock_arrival::at_vertex [lindex [[get_pins $pin] vertices] 0] rise]
+        lappend offsets [list $pin [expr {([dict get [lindex [dict values $times] 0] ss] - $mean) * 1e12}]]
+    }
+    return $offsets
+}
+
+proc cost {setup spread} {
+    global port_target
+    lassign $setup worst total
+    set value [expr {-4.0 * $worst - $total}]
+    foreach corner {ss ff} {
+        set excess [expr {[lindex [dict get $spread $corner] 0] - $port_target}]
+        if {$excess > 0} { set value [expr {$value + 4.0 * $excess}] }
+    }
+    return $value
+}
+
+# Worst slew at ss over the pins that an instance drives, in ps
+proc driven_slew {inst} {
+    set cell [get_cells -quiet [$inst getName]]
+    if {$cell eq ""} { error "clock_vt: no timing cell for [$inst getName]" }
+    set worst 0.0
+    foreach output [get_pins -of_objects $cell -filter "direction == output"] {
+        foreach pin [get_pins -quiet -of_objects [get_nets -of_objects $output] -filter "direction == input"] {
+            set slew [get_property $pin slew_max]
+            if {$slew ne ""} { set worst [expr {max($worst, $slew)}] }
+        }
+    }
+    return $worst
+}
+
+proc report_state {label} {
+    global state
+    lassign [dict get $state setup] worst total failing
+    set spread [dict get $state spread]
+    puts [format "clock_vt: %s: setup at ss WNS %.1f ps TNS %.1f ps %d failing; hold %.2f ps; port registers %.1f ps at ss, %.1f ps at ff from the mean; cost %.1f" \
+        $label $worst $total $failing [dict get $state hold] \
+        [lindex [dict get $spread ss] 0] [lindex [dict get $spread ff] 0] [dict get $state cost]]
+}
+
+proc measure {} {
+    set setup [setup_state]
+    set spread [port_spread]
+    return [dict create setup $setup spread $spread hold [hold_worst] cost [cost $setup $spread]]
+}
+
+# ------------------------------------------------------------------------------
+# Swaps
+# ------------------------------------------------------------------------------
+
+sta::worst_slack_cmd max
+set port_pins [lmap pin [port_registers $clock] {get_full_name $pin}]
+if {![llength $port_pins]} { error "clock_vt: no port registers on $clock" }
+set state [measure]
+report_state "before"
+set hold_floor [expr {min([dict get $state hold], 3.0)}]
+set start [clock seconds]
+
+# Candidates in order: (cell direction reason)
+proc candidates {} {
+    global port_pins port_target
+    set list {}
+    set seen {}
+    foreach path [find_timing_paths -path_delay max -scenes ss -slack_max 0 -group_path_count 200 -endpoint_path_count 1] {
+        set launch [get_cells -quiet -of_objects [get_property $path startpoint]]
+        set capture [get_cells -quiet -of_objects [get_property $path endpoint]]
+        if {$launch eq "" || $capture eq ""} continue
+        set launch_cells [clock_path_cells [sta::sta_to_db_inst $launch]]
+        set capture_cells [clock_path_cells [sta::sta_to_db_inst $capture]]
+        foreach cell $launch_cells {
+            if {$cell in $capture_cells || [dict exists $seen $cell]} continue
+            dict set seen $cell 1
+            lappend list [list $cell faster "launch of [get_full_name $capture]"]
+        }
+        foreach cell $capture_cells {
+            if {$cell in $launch_cells || [dict exists $seen $cell]} continue
+            dict set seen $cell 1
+            lappend list [list $cell slower "capture at [get_full_name $capture]"]
+        }
+    }
+    foreach entry [lsort -real -decreasing -index 1 [lmap item [port_offsets] {list [lindex $item 0] [expr {abs([lindex $item 1])}] [lindex $item 1]}]] {
+        lassign $entry pin size offset
+        if {$size <= $port_target} break
+        set direction [expr {$offset > 0 ? "faster" : "slower"}]
+        foreach cell [clock_path_cells [sta::sta_to_db_inst [get_cells -of_objects [get_pins $pin]]]] {
+            if {[dict exists $seen $cell]} continue
+            dict set seen $cell 1
+            lappend list [list $cell $direction "port register $pin at [format %+.1f $offset] ps"]
+        }
+    }
+    return $list
+}
+
+set kept 0
+for {set round 1} {$round <= $rounds} {incr round} {
+    set tried 0
+    set accepted 0
+    foreach candidate [candidates] {
+        lassign $candidate name direction reason
+        set inst [$block findInst $name]
+        set master [vt_variant $inst $direction]
+        if {$master eq ""} continue
+        set old [$inst getMaster]
+        set slew_before [driven_slew $inst]
+        $inst swapMaster $master
+        incr tried
+        set new [measure]
+        set slew_after [driven_slew $inst]
+        set ok [expr {[dict get $new cost] < [dict get $state cost] - 0.05
+                      && [dict get $new hold] >= $hold_floor
+                      && ($slew_after <= 60.0 || $slew_after <= $slew_before)}]
+        if {!$ok} {
+            $inst swapMaster $old
+            continue
+        }
+        puts [format "clock_vt: %s %s to %s (%s): cost %.1f to %.1f" $name [$old getName] [$master getName] \
+            $reason [dict get $state cost] [dict get $new cost]]
+        set state $new
+        incr accepted
+    }
+    report_state "round $round, $accepted of $tried swaps kept"
+    incr kept $accepted
+    if {!$accepted} break
+}
+puts "clock_vt: $kept swaps kept in [expr {[clock seconds] - $start}] s"
+
+set stream [open $swaps_file w]
+set count 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    if {[dict get $before $name] eq $master} continue
+    puts $stream "$name $master"
+    incr count
+}
+close $stream
+puts "clock_vt: $count Vt swaps written to $swaps_file"
+report_corner_slack "clock_vt: swapped"
