@@ -150,6 +150,7 @@ ECO_FIX2_PLACED_ODB = $(BUILD)/5_10_eco_fix2_placed.odb
 ECO_FIX2_ODB       = $(BUILD)/5_10_eco_fix2.odb
 ECO_FIX2_SPEF      = $(REPORTS)/eco_fix2_routed.spef
 ECO_FIX2_VT_ODB    = $(BUILD)/5_12_eco_fix2_vt.odb
+CLOCK_VT_ODB       = $(BUILD)/5_14_clock_vt.odb
 FINAL_ODB          = $(BUILD)/6_final.odb
 FINAL_DEF          = $(BUILD)/6_final.def
 FINAL_VERILOG      = $(BUILD)/6_final.v
@@ -177,7 +178,7 @@ STREAM_LEFS        = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
                      $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram_32x46.lef
 STREAM_GDS         = $(foreach tag,$(VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
 
-.PHONY: scan cts grt route eco eco-vt eco-fix eco-fix-vt eco-fix-2 eco-fix-2-vt final gds handoff signoff cts-timing final-timing
+.PHONY: scan cts grt route eco eco-vt eco-fix eco-fix-vt eco-fix-2 eco-fix-2-vt clock-vt final gds handoff signoff cts-timing final-timing
 
 $(STAMPS)/scan.sha: $(PLACE_ODB) FORCE
 	$(call stamp,$(PLACE_ODB) flow/load.tcl flow/scan.tcl constraints/func.sdc constraints/common.sdc,)
@@ -270,10 +271,22 @@ $(eval $(call eco_fix_round,1,eco_fix,$(ECO_FIX_INPUT),$(ECO_FIX_PLACED_ODB),$(E
 # Round 2 on round 1's swaps, with the changes that eco_fix.tcl lists for it.
 $(eval $(call eco_fix_round,2,eco_fix2,$(ECO_FIX_VT_ODB),$(ECO_FIX2_PLACED_ODB),$(ECO_FIX2_ODB),$(ECO_FIX2_VT_ODB),$(ECO_FIX2_SPEF),5_10,5_11,5_12,5_13))
 
-# The final stage takes the database of round 2's swaps. FINAL_INPUT =
-# $(ECO_FIX_VT_ODB) takes round 1's, as in runs signoff-12 and 13, and
-# $(ECO_VT_ODB) the first Vt ECO's, as in runs signoff-10 and 11.
-FINAL_INPUT       ?= $(ECO_FIX2_VT_ODB)
+# Vt swaps in the clock tree for setup and port skew (clock_vt.tcl), on
+# round 2's database; eco_vt.tcl makes them on a copy that still has the
+# router's patch shapes. CLOCK_VT_INPUT = $(ECO_FIX_VT_ODB) takes round 1's.
+CLOCK_VT_INPUT    ?= $(ECO_FIX2_VT_ODB)
+
+$(STAMPS)/clock_vt.sha: $(CLOCK_VT_INPUT) FORCE
+	$(call stamp,$(CLOCK_VT_INPUT) flow/load.tcl flow/corners.tcl flow/extract.tcl flow/balance.tcl flow/clock_vt.tcl flow/eco_vt.tcl constraints/func.sdc constraints/common.sdc,)
+
+$(CLOCK_VT_ODB): $(STAMPS)/clock_vt.sha
+	STEP=find INPUT_ODB=$(CLOCK_VT_INPUT) SWAPS=$(BUILD)/clock_vt_swaps.txt $(OPENROAD_RUN) flow/clock_vt.tcl 2>&1 | tee $(LOGS)/5_14_clock_vt.log
+	STEP=apply INPUT_ODB=$(CLOCK_VT_INPUT) OUTPUT_ODB=$@ SWAPS=$(BUILD)/clock_vt_swaps.txt $(OPENROAD_RUN) flow/eco_vt.tcl 2>&1 | tee $(LOGS)/5_15_clock_vt_apply.log
+
+# The final stage takes the clock-tree swaps' database. FINAL_INPUT =
+# $(ECO_FIX_VT_ODB) takes round 1's Vt swaps, as in runs signoff-12 and 13,
+# and $(ECO_VT_ODB) the first Vt ECO's, as in runs signoff-10 and 11.
+FINAL_INPUT       ?= $(CLOCK_VT_ODB)
 
 $(STAMPS)/final.sha: $(FINAL_INPUT) FORCE
 	$(call stamp,$(FINAL_INPUT) flow/load.tcl flow/final.tcl,vt="$(ASAP7_USE_VT)")
@@ -321,6 +334,7 @@ eco-fix: $(ECO_FIX_ODB)
 eco-fix-vt: $(ECO_FIX_VT_ODB)
 eco-fix-2: $(ECO_FIX2_ODB)
 eco-fix-2-vt: $(ECO_FIX2_VT_ODB)
+clock-vt: $(CLOCK_VT_ODB)
 final: $(FINAL_ODB)
 gds: $(FINAL_GDS)
 
