@@ -280,6 +280,7 @@ $(STAMPS)/clock_vt.sha: $(CLOCK_VT_INPUT) FORCE
 	$(call stamp,$(CLOCK_VT_INPUT) flow/load.tcl flow/corners.tcl flow/extract.tcl flow/balance.tcl flow/clock_vt.tcl flow/eco_vt.tcl constraints/func.sdc constraints/common.sdc,)
 
 $(CLOCK_VT_ODB): $(STAMPS)/clock_vt.sha
+	@mkdir -p $(LOGS) $(REPORTS)
 	STEP=find INPUT_ODB=$(CLOCK_VT_INPUT) SWAPS=$(BUILD)/clock_vt_swaps.txt $(OPENROAD_RUN) flow/clock_vt.tcl 2>&1 | tee $(LOGS)/5_14_clock_vt.log
 	STEP=apply INPUT_ODB=$(CLOCK_VT_INPUT) OUTPUT_ODB=$@ SWAPS=$(BUILD)/clock_vt_swaps.txt $(OPENROAD_RUN) flow/eco_vt.tcl 2>&1 | tee $(LOGS)/5_15_clock_vt_apply.log
 
