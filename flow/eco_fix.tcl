@@ -152,7 +152,13 @@ puts "eco_fix: [llength $held] cells held"
 # new or resized one may move too, unless they are on a clock net.
 puts "eco_fix: [free_cells_beside_new 4] cells beside new ones may move"
 set places [placement_snapshot]
-detailed_placement -max_displacement {60 60}
+# In round 2 one new repeater (wire16766) found no place within 60 um and the
+# legalizer stopped (DPL-0036); cells that it could not place keep their
+# spot, so a second call with a reach of 150 um places those alone.
+if {[catch {detailed_placement -max_displacement {60 60}} message]} {
+    puts "eco_fix: legalization within 60 um failed ($message), again within 150 um"
+    detailed_placement -max_displacement {150 150}
+}
 report_moves "eco_fix: legalized" $places
 foreach inst $held { $inst setPlacementStatus PLACED }
 check_placement -verbose
