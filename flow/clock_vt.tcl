@@ -222,20 +222,26 @@ proc candidates {} {
     set list {}
     set seen {}
     foreach path [find_timing_paths -path_delay max -scenes ss -slack_max 0 -group_path_count 200 -endpoint_path_count 1] {
+        # Register to register only: a path from a port, or to the inside
+        # end of a set_max_delay (the input of a buffer), has no clock path
+        # of its own on that side.
         set launch [get_cells -quiet -of_objects [get_property $path startpoint]]
         set capture [get_cells -quiet -of_objects [get_property $path endpoint]]
         if {$launch eq "" || $capture eq ""} continue
-        set launch_cells [clock_path_cells [sta::sta_to_db_inst $launch]]
-        set capture_cells [clock_path_cells [sta::sta_to_db_inst $capture]]
+        set launch [sta::sta_to_db_inst $launch]
+        set capture [sta::sta_to_db_inst $capture]
+        if {[$launch findITerm CLK] eq "NULL" || [$capture findITerm CLK] eq "NULL"} continue
+        set launch_cells [clock_path_cells $launch]
+        set capture_cells [clock_path_cells $capture]
         foreach cell $launch_cells {
             if {$cell in $capture_cells || [dict exists $seen $cell]} continue
             dict set seen $cell 1
-            lappend list [list $cell faster "launch of [get_full_name $capture]"]
+            lappend list [list $cell faster "launch of [$capture getName]"]
         }
         foreach cell $capture_cells {
             if {$cell in $launch_cells || [dict exists $seen $cell]} continue
             dict set seen $cell 1
-            lappend list [list $cell slower "capture at [get_full_name $capture]"]
+            lappend list [list $cell slower "capture at [$capture getName]"]
         }
     }
     foreach entry [lsort -real -decreasing -index 1 [lmap item [port_offsets] {list [lindex $item 0] [expr {abs([lindex $item 1])}] [lindex $item 1]}]] {
@@ -279,6 +285,10 @@ for {set round 1} {$round <= $rounds} {incr round} {
         incr accepted
     }
     report_state "round $round, $accepted of $tried swaps kept"
+    set offsets [lsort -real -decreasing -index 1 [lmap item [port_offsets] {list [lindex $item 0] [expr {abs([lindex $item 1])}] [lindex $item 1]}]]
+    foreach entry [lrange $offsets 0 4] {
+        puts [format "clock_vt: round %d: port register %s %+.1f ps from the mean at ss" $round [lindex $entry 0] [lindex $entry 2]]
+    }
     incr kept $accepted
     if {!$accepted} break
 }
