@@ -25,8 +25,10 @@
 #     or no worse than before;
 # and is taken back otherwise. The cost, in ps, is four times the worst
 # negative setup slack at SS, plus the total negative setup slack at SS,
-# plus four times each corner's (SS, FF) excess of the worst port register
-# over the target of PORT_TARGET ps (default 38, under sign-off's 41.65).
+# plus four times each corner's (SS, TT, FF) excess of the worst port
+# register over the target of PORT_TARGET ps (default 38, under sign-off's
+# 41.65). The cells on the clock path of the register that the input delays
+# refer to are left out (see below).
 #
 # Candidates are found again in each round, up to CLOCK_VT_ROUNDS (default
 # 4), so a cell can move two steps. A trial of one round on eco-vt-6's
@@ -49,12 +51,37 @@ set port_target [expr {[info exists ::env(PORT_TARGET)] ? $::env(PORT_TARGET) : 
 set rounds [expr {[info exists ::env(CLOCK_VT_ROUNDS)] ? $::env(CLOCK_VT_ROUNDS) : 4}]
 set clock core_clk
 
-read_corner_views
+# The SDC times the input ports from the register nearest the mean clock
+# arrival over the session's corners (at_mean_arrival), chosen when it is
+# read. Sign-off chooses it over SS, TT and FF; with SS and FF alone this
+# session chose another register, and the first run's swaps, which met the
+# corr_ready input paths here, left them at -16.8 ps in sign-off (signoff-14,
+# with u_router.g_stage[5].g_half[0].word[68] as reference). The session
+# therefore has a TT corner too.
+proc read_three_corner_views {} {
+    global platform
+    source $platform/liberty_suppressions.tcl
+    define_corners ss tt ff
+    set parts {AO_%s_%s_nldm_211120.lib.gz INVBUF_%s_%s_nldm_220122.lib.gz OA_%s_%s_nldm_211120.lib.gz
+               SEQ_%s_%s_nldm_220123.lib SIMPLE_%s_%s_nldm_211120.lib.gz}
+    foreach {corner tag} {ss SS tt TT ff FF} {
+        foreach vt $::env(ASAP7_USE_VT) {
+            foreach part $parts { read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_[format $part $vt $tag] }
+        }
+        read_liberty -corner $corner $platform/lib/NLDM/fakeram_256x128.lib
+        read_liberty -corner $corner $platform/lib/NLDM/fakeram_32x46.lib
+    }
+}
+set corners {ss tt ff}
+
+read_three_corner_views
 read_db $::env(INPUT_ODB)
-read_flow_sdc
 set_parasitics
 set reports $::env(REPORTS)
+# The SDC measures arrivals when it is read, so the parasitics come first.
 read_routed_parasitics $reports/clock_vt.spef
+read_spef -corner tt $reports/clock_vt.spef
+read_flow_sdc
 report_corner_slack "clock_vt: routed"
 
 set db [ord::get_db]
@@ -128,15 +155,15 @@ proc hold_worst {} {
     return $worst
 }
 
-# Worst port register from the mean over all registers, in ps, at ss and ff
+# Worst port register from the mean over all registers, in ps, at each corner
 proc port_spread {} {
     global clock port_pins
     set means {}
-    dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] $clock] {
-        foreach corner {ss ff} { dict lappend means $corner [dict get $corners $corner] }
+    dict for {pin times} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] $clock] {
+        foreach corner $::corners { dict lappend means $corner [dict get $times $corner] }
     }
     set spread {}
-    foreach corner {ss ff} {
+    foreach corner $::corners {
         set mean [mean [dict get $means $corner]]
         set worst 0.0
         foreach pin $port_pins {
@@ -168,7 +195,7 @@ proc cost {setup spread} {
     global port_target
     lassign $setup worst total
     set value [expr {-4.0 * $worst - $total}]
-    foreach corner {ss ff} {
+    foreach corner $::corners {
         set excess [expr {[lindex [dict get $spread $corner] 0] - $port_target}]
         if {$excess > 0} { set value [expr {$value + 4.0 * $excess}] }
     }
@@ -193,9 +220,9 @@ proc report_state {label} {
     global state
     lassign [dict get $state setup] worst total failing
     set spread [dict get $state spread]
-    puts [format "clock_vt: %s: setup at ss WNS %.1f ps TNS %.1f ps %d failing; hold %.2f ps; port registers %.1f ps at ss, %.1f ps at ff from the mean; cost %.1f" \
+    puts [format "clock_vt: %s: setup at ss WNS %.1f ps TNS %.1f ps %d failing; hold %.2f ps; port registers %.1f ps at ss, %.1f ps at tt, %.1f ps at ff from the mean; cost %.1f" \
         $label $worst $total $failing [dict get $state hold] \
-        [lindex [dict get $spread ss] 0] [lindex [dict get $spread ff] 0] [dict get $state cost]]
+        [lindex [dict get $spread ss] 0] [lindex [dict get $spread tt] 0] [lindex [dict get $spread ff] 0] [dict get $state cost]]
 }
 
 proc measure {} {
@@ -217,10 +244,23 @@ set hold_floor [expr {min([dict get $state hold], 3.0)}]
 set start [clock seconds]
 
 # Candidates in order: (cell direction reason)
+# The reference register's own branch stays as it is: a swap there would
+# move every input path's launch in this session, and sign-off would choose
+# its reference again.
+set reference_cells {}
+foreach {key pin} [array get ::clock_arrival::chosen] {
+    lassign [split $key ,] reference_clock reference_name
+    if {$reference_clock ne $clock} continue
+    puts "clock_vt: input delays of $clock from $reference_name"
+    lappend reference_cells {*}[clock_path_cells [sta::sta_to_db_inst [get_cells -of_objects $pin]]]
+}
+if {![llength $reference_cells]} { error "clock_vt: no reference register for $clock's input delays" }
+
 proc candidates {} {
-    global port_pins port_target
+    global port_pins port_target reference_cells
     set list {}
     set seen {}
+    foreach cell $reference_cells { dict set seen $cell 1 }
     foreach path [find_timing_paths -path_delay max -scenes ss -slack_max 0 -group_path_count 200 -endpoint_path_count 1] {
         # Register to register only: a path from a port, or to the inside
         # end of a set_max_delay (the input of a buffer), has no clock path
