@@ -151,6 +151,7 @@ ECO_FIX2_ODB       = $(BUILD)/5_10_eco_fix2.odb
 ECO_FIX2_SPEF      = $(REPORTS)/eco_fix2_routed.spef
 ECO_FIX2_VT_ODB    = $(BUILD)/5_12_eco_fix2_vt.odb
 CLOCK_VT_ODB       = $(BUILD)/5_14_clock_vt.odb
+FINAL_VT_ODB       = $(BUILD)/5_16_final_vt.odb
 FINAL_ODB          = $(BUILD)/6_final.odb
 FINAL_DEF          = $(BUILD)/6_final.def
 FINAL_VERILOG      = $(BUILD)/6_final.v
@@ -178,7 +179,7 @@ STREAM_LEFS        = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
                      $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram_32x46.lef
 STREAM_GDS         = $(foreach tag,$(VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
 
-.PHONY: scan cts grt route eco eco-vt eco-fix eco-fix-vt eco-fix-2 eco-fix-2-vt clock-vt final gds handoff signoff cts-timing final-timing
+.PHONY: scan cts grt route eco eco-vt eco-fix eco-fix-vt eco-fix-2 eco-fix-2-vt clock-vt final-vt final gds handoff signoff cts-timing final-timing
 
 $(STAMPS)/scan.sha: $(PLACE_ODB) FORCE
 	$(call stamp,$(PLACE_ODB) flow/load.tcl flow/scan.tcl constraints/func.sdc constraints/common.sdc,)
@@ -284,10 +285,23 @@ $(CLOCK_VT_ODB): $(STAMPS)/clock_vt.sha
 	STEP=find INPUT_ODB=$(CLOCK_VT_INPUT) SWAPS=$(BUILD)/clock_vt_swaps.txt $(OPENROAD_RUN) flow/clock_vt.tcl 2>&1 | tee $(LOGS)/5_14_clock_vt.log
 	STEP=apply INPUT_ODB=$(CLOCK_VT_INPUT) OUTPUT_ODB=$@ SWAPS=$(BUILD)/clock_vt_swaps.txt $(OPENROAD_RUN) flow/eco_vt.tcl 2>&1 | tee $(LOGS)/5_15_clock_vt_apply.log
 
-# The final stage takes the clock-tree swaps' database. FINAL_INPUT =
-# $(ECO_FIX_VT_ODB) takes round 1's Vt swaps, as in runs signoff-12 and 13,
-# and $(ECO_VT_ODB) the first Vt ECO's, as in runs signoff-10 and 11.
-FINAL_INPUT       ?= $(CLOCK_VT_ODB)
+# Vt swaps for setup and hold once more on the clock-tree swaps' database,
+# in a session with SS, TT and FF whose input delays refer to the register
+# that sign-off chooses (ECO_VT_THREE_CORNERS, three_corners.tcl): the other
+# Vt stages' sessions met input paths that sign-off found at -16.2 ps
+# (signoff-15).
+$(STAMPS)/final_vt.sha: $(CLOCK_VT_ODB) FORCE
+	$(call stamp,$(CLOCK_VT_ODB) flow/load.tcl flow/corners.tcl flow/three_corners.tcl flow/extract.tcl flow/eco_vt.tcl constraints/func.sdc constraints/common.sdc,same_family=1 three_corners=1)
+
+$(FINAL_VT_ODB): $(STAMPS)/final_vt.sha
+	STEP=find ECO_VT_SAME_FAMILY=1 ECO_VT_THREE_CORNERS=1 INPUT_ODB=$(CLOCK_VT_ODB) SWAPS=$(BUILD)/final_vt_swaps.txt $(OPENROAD_RUN) flow/eco_vt.tcl 2>&1 | tee $(LOGS)/5_16_final_vt.log
+	STEP=apply ECO_VT_SAME_FAMILY=1 ECO_VT_THREE_CORNERS=1 INPUT_ODB=$(CLOCK_VT_ODB) OUTPUT_ODB=$@ SWAPS=$(BUILD)/final_vt_swaps.txt $(OPENROAD_RUN) flow/eco_vt.tcl 2>&1 | tee $(LOGS)/5_17_final_vt_apply.log
+
+# The final stage takes that database. FINAL_INPUT = $(CLOCK_VT_ODB) takes
+# the clock-tree swaps' (signoff-15), $(ECO_FIX_VT_ODB) round 1's Vt swaps,
+# as in runs signoff-12 and 13, and $(ECO_VT_ODB) the first Vt ECO's, as in
+# runs signoff-10 and 11.
+FINAL_INPUT       ?= $(FINAL_VT_ODB)
 
 $(STAMPS)/final.sha: $(FINAL_INPUT) FORCE
 	$(call stamp,$(FINAL_INPUT) flow/load.tcl flow/final.tcl,vt="$(ASAP7_USE_VT)")
@@ -336,6 +350,7 @@ eco-fix-vt: $(ECO_FIX_VT_ODB)
 eco-fix-2: $(ECO_FIX2_ODB)
 eco-fix-2-vt: $(ECO_FIX2_VT_ODB)
 clock-vt: $(CLOCK_VT_ODB)
+final-vt: $(FINAL_VT_ODB)
 final: $(FINAL_ODB)
 gds: $(FINAL_GDS)
 

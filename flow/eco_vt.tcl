@@ -55,13 +55,26 @@ if {$step eq "apply"} {
 
 if {$step ne "find"} { error "eco_vt: STEP is find or apply, not $step" }
 
-read_corner_views
-read_db $::env(INPUT_ODB)
-read_flow_sdc
-set_parasitics
-set_flow_dont_use
 set reports $::env(REPORTS)
-read_routed_parasitics $reports/eco_vt.spef
+if {[info exists ::env(ECO_VT_THREE_CORNERS)] && $::env(ECO_VT_THREE_CORNERS)} {
+    # SS, TT and FF, and the SDC read after the parasitics, so that the input
+    # delays refer to the register that sign-off chooses (three_corners.tcl).
+    source [file join [file dirname [info script]] three_corners.tcl]
+    read_three_corner_views
+    read_db $::env(INPUT_ODB)
+    set_parasitics
+    set_flow_dont_use
+    read_routed_parasitics $reports/eco_vt.spef
+    read_spef -corner tt $reports/eco_vt.spef
+    read_flow_sdc
+} else {
+    read_corner_views
+    read_db $::env(INPUT_ODB)
+    read_flow_sdc
+    set_parasitics
+    set_flow_dont_use
+    read_routed_parasitics $reports/eco_vt.spef
+}
 report_corner_slack "eco_vt: routed"
 
 set block [ord::get_db_block]
