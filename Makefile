@@ -290,11 +290,15 @@ $(CLOCK_VT_ODB): $(STAMPS)/clock_vt.sha
 # that sign-off chooses (ECO_VT_THREE_CORNERS, three_corners.tcl): the other
 # Vt stages' sessions met input paths that sign-off found at -16.2 ps
 # (signoff-15).
+# FINAL_VT_MARGIN is the setup margin of its repair in ps (ECO_VT_SETUP_MARGIN).
+FINAL_VT_MARGIN   ?= 0
+
 $(STAMPS)/final_vt.sha: $(CLOCK_VT_ODB) FORCE
-	$(call stamp,$(CLOCK_VT_ODB) flow/load.tcl flow/corners.tcl flow/three_corners.tcl flow/extract.tcl flow/eco_vt.tcl constraints/func.sdc constraints/common.sdc,same_family=1 three_corners=1)
+	$(call stamp,$(CLOCK_VT_ODB) flow/load.tcl flow/corners.tcl flow/three_corners.tcl flow/extract.tcl flow/eco_vt.tcl constraints/func.sdc constraints/common.sdc,same_family=1 three_corners=1 setup_margin=$(FINAL_VT_MARGIN))
 
 $(FINAL_VT_ODB): $(STAMPS)/final_vt.sha
-	STEP=find ECO_VT_SAME_FAMILY=1 ECO_VT_THREE_CORNERS=1 INPUT_ODB=$(CLOCK_VT_ODB) SWAPS=$(BUILD)/final_vt_swaps.txt $(OPENROAD_RUN) flow/eco_vt.tcl 2>&1 | tee $(LOGS)/5_16_final_vt.log
+	@mkdir -p $(LOGS) $(REPORTS)
+	STEP=find ECO_VT_SAME_FAMILY=1 ECO_VT_THREE_CORNERS=1 ECO_VT_SETUP_MARGIN=$(FINAL_VT_MARGIN) INPUT_ODB=$(CLOCK_VT_ODB) SWAPS=$(BUILD)/final_vt_swaps.txt $(OPENROAD_RUN) flow/eco_vt.tcl 2>&1 | tee $(LOGS)/5_16_final_vt.log
 	STEP=apply ECO_VT_SAME_FAMILY=1 ECO_VT_THREE_CORNERS=1 INPUT_ODB=$(CLOCK_VT_ODB) OUTPUT_ODB=$@ SWAPS=$(BUILD)/final_vt_swaps.txt $(OPENROAD_RUN) flow/eco_vt.tcl 2>&1 | tee $(LOGS)/5_17_final_vt_apply.log
 
 # The final stage takes that database. FINAL_INPUT = $(CLOCK_VT_ODB) takes

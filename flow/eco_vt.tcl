@@ -77,6 +77,12 @@ if {[info exists ::env(ECO_VT_THREE_CORNERS)] && $::env(ECO_VT_THREE_CORNERS)} {
 }
 report_corner_slack "eco_vt: routed"
 
+# Setup is repaired to ECO_VT_SETUP_MARGIN ps (default 0). The final Vt
+# stage met setup at +1.2 ps in its session, and sign-off read -0.76 ps on
+# three corr_ready input paths (run signoff-16): its extraction and the
+# input delays' reference register differ from the session's by about 2 ps.
+set setup_margin [expr {[info exists ::env(ECO_VT_SETUP_MARGIN)] ? $::env(ECO_VT_SETUP_MARGIN) : 0}]
+
 set block [ord::get_db_block]
 set before {}
 foreach inst [$block getInsts] { dict set before [$inst getName] [[$inst getMaster] getName] }
@@ -87,7 +93,7 @@ global_route -start_incremental
 
 # Vt swaps only: no buffer, no resize to another footprint, no pin swap and
 # no clone, since each of those moves a pin or adds a cell.
-repair_timing -setup -setup_margin 0 -sequence "vt_swap" -repair_tns 100 -skip_pin_swap \
+repair_timing -setup -setup_margin $setup_margin -sequence "vt_swap" -repair_tns 100 -skip_pin_swap \
     -skip_gate_cloning -skip_buffering -skip_buffer_removal -skip_size_down -skip_last_gasp
 
 report_corner_slack "eco_vt: setup swapped"
@@ -168,7 +174,7 @@ puts "eco_vt: $hold_swaps swaps to RVT for hold"
 # 5.8 ps of setup elsewhere in a trial on route-5's layout, so setup is
 # repaired by Vt swaps once more.
 report_corner_slack "eco_vt: hold swapped"
-repair_timing -setup -setup_margin 0 -sequence "vt_swap" -repair_tns 100 -skip_pin_swap \
+repair_timing -setup -setup_margin $setup_margin -sequence "vt_swap" -repair_tns 100 -skip_pin_swap \
     -skip_gate_cloning -skip_buffering -skip_buffer_removal -skip_size_down -skip_last_gasp
 
 # The Vt move also takes a cell of another function family with the same
@@ -218,7 +224,7 @@ set reverted [take_back_other_families]
 for {set round 1} {$reverted > 0 && $round <= 3} {incr round} {
     puts "eco_vt: $reverted swaps to another cell family taken back"
     report_corner_slack "eco_vt: taken back, round $round"
-    repair_timing -setup -setup_margin 0 -sequence "vt_swap" -repair_tns 100 -skip_pin_swap \
+    repair_timing -setup -setup_margin $setup_margin -sequence "vt_swap" -repair_tns 100 -skip_pin_swap \
         -skip_gate_cloning -skip_buffering -skip_buffer_removal -skip_size_down -skip_last_gasp
     set reverted [take_back_other_families]
 }
