@@ -91,6 +91,15 @@ signoff-12     2026-12-27  sign-off    -32.8     -0.18     met          -       
 eco-vt-6       2026-12-27  Vt swaps    -16.0     -0.11     +0.1 (FF)    -         0          23,726, 60%
 signoff-13     2026-12-27  sign-off    -16.0     -0.15     met          -         0          eco-vt-6 database
 next-1         2026-12-27  global rt.  -105.6    -5.51     +7.7 (FF)    0         -          23,488, 60%
+cvt-t1         2026-12-27  clock Vt    -2.5      -0.003    +0.1 (FF)    -         0          eco-vt-6 database
+eco-fix-4      2026-12-27  ECO         -116.8    -2.38     +4.9 (FF)    -         0          23,804, 60%
+eco-vt-7       2026-12-27  Vt swaps    -6.5      -0.02     +4.9 (FF)    -         0          23,804, 60%
+clock-vt-1     2026-12-27  clock Vt    -2.5      -0.003    +0.1 (FF)    -         0          eco-vt-6 database
+signoff-14     2026-12-27  sign-off    -16.8     -0.11     met          -         0          clock-vt-1 database
+clock-vt-2     2026-12-27  clock Vt    -15.9     -0.05     +4.6 (FF)    -         0          23,804, 60%
+signoff-15     2026-12-27  sign-off    -16.2     -0.05     met          -         0          clock-vt-2 database
+final-vt-1     2026-12-27  Vt swaps    +1.2      0         +4.6 (FF)    -         0          23,804, 60%
+signoff-16     2026-12-27  sign-off    -0.8      -0.002    met          -         0          final-vt-1 database
 =============  ==========  ==========  ========  ========  ===========  ========  =========  =====================
 
 Records: ``first_synthesis.rst`` (synth-trial), ``place-1.rst`` (place-1 and place-2),
@@ -159,6 +168,20 @@ families kept in its own family), signoff-13 (the whole sign-off run on
 eco-vt-6's layout) and next-1 (a trial of the tree stage and global route
 with the port-register pull and a fence rule, on eco-vt-4's scan
 database; its row gives the global route's repaired estimates).
+``route-10.rst`` covers cvt-t1 (one round of the clock-tree Vt swaps,
+``flow/clock_vt.tcl``, tried on eco-vt-6's database), eco-fix-4 (eco_fix.tcl's
+second round on eco-vt-6's database and the whole detailed route after it;
+its row gives the routed figures), eco-vt-7 (Vt swaps on its database),
+clock-vt-1 (the clock-tree swaps with SS and FF only, on eco-vt-6's database,
+in a build folder of its own), signoff-14 (the whole sign-off run on
+clock-vt-1's layout), clock-vt-2 (the clock-tree swaps with a TT corner on
+eco-vt-7's database), signoff-15 (the whole sign-off run on its layout),
+final-vt-1 (Vt swaps in a session with SS, TT and FF on clock-vt-2's
+database) and signoff-16 (the whole sign-off run on its layout).
+The timing of cvt-t1, eco-vt-7 and clock-vt-1 is that of their sessions, on
+the flow's extraction with SS and FF; that of clock-vt-2 and final-vt-1 has a TT corner too,
+which changes the input delays' reference register (``runs/route-10.rst``,
+section 4).
 Eco-7's, eco-vt-4's, eco-fix-3's, eco-vt-5's and eco-vt-6's timing is that of the flow's
 extraction. Route-6's and eco-vt-3's timing is that of ``flow/eco_vt.tcl``'s
 extraction, signoff-8's that of sign-off.
