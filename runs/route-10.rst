@@ -34,6 +34,12 @@ environment, on the SPEF that the rule's extraction step had written from
 the same database in the first try (``ecofix2-repair.sh`` in the build
 folder); make then took the route and later stages.
 
+``make final-vt`` (run final-vt-1) followed in the same folder at 4
+threads, with ``-o`` for the databases up to the clock-tree swaps' too.
+``flow/eco_vt.tcl`` gained a setup margin (``ECO_VT_SETUP_MARGIN``, set by
+``FINAL_VT_MARGIN``, default 0) after final-vt-1; with the default its
+commands are those that ran.
+
 cvt-t1 (one round of the clock-tree swaps) and clock-vt-1 (the first
 version of the stage, with SS and FF only) ran on eco-vt-6's database at 3
 threads beside the route, clock-vt-1 in a build folder of its own
