@@ -291,7 +291,10 @@ $(CLOCK_VT_ODB): $(STAMPS)/clock_vt.sha
 # Vt stages' sessions met input paths that sign-off found at -16.2 ps
 # (signoff-15).
 # FINAL_VT_MARGIN is the setup margin of its repair in ps (ECO_VT_SETUP_MARGIN).
-FINAL_VT_MARGIN   ?= 0
+# With none, the session met setup at +1.2 ps and sign-off read -0.76 ps on
+# three corr_ready input paths (run final-vt-1, signoff-16); with 3 ps the
+# session reached +3.2 ps and sign-off met setup (final-vt-2, signoff-17).
+FINAL_VT_MARGIN   ?= 3
 
 $(STAMPS)/final_vt.sha: $(CLOCK_VT_ODB) FORCE
 	$(call stamp,$(CLOCK_VT_ODB) flow/load.tcl flow/corners.tcl flow/three_corners.tcl flow/extract.tcl flow/eco_vt.tcl constraints/func.sdc constraints/common.sdc,same_family=1 three_corners=1 setup_margin=$(FINAL_VT_MARGIN))

@@ -4,9 +4,9 @@
 .. Vt swaps in the clock tree
 .. ===========================================================================
 
-=====================================================================================================
-gldpc_decoder Run Record cvt-t1, eco-fix-4, eco-vt-7, clock-vt-1, signoff-14, clock-vt-2, signoff-15
-=====================================================================================================
+===========================================================================================================
+gldpc_decoder Run Record cvt-t1, eco-fix-4, eco-vt-7, clock-vt-1 and 2, final-vt-1 and 2, signoff-14 to 18
+===========================================================================================================
 
 1 Runs
 ======
@@ -206,16 +206,16 @@ SLVT). ``make handoff`` and signoff-16 followed
     SIGNOFF OPEN gldpc_decoder (not signed off): 25 passed; open: slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
     fail setup/func/SS: -0.000761 ns (at least 0), corr_ready to u_corr_output.skid_q[15]$_DFFE_PP_/D; 3 of 32973 endpoints miss, by 0.001612 ns in all
 
-==========================================  ==================  ==================  ==================  ==================
-Sign-off                                    signoff-13          signoff-14          signoff-15          signoff-16
-                                            (eco-vt-6)          (clock-vt-1)        (clock-vt-2)        (final-vt-1)
-==========================================  ==================  ==================  ==================  ==================
-Setup at SS, func                           -16.0 ps, 21        -16.8 ps, 28        -16.2 ps, 8         -0.76 ps, 3
-Hold at SS / TT / FF                        +1.5 / +12.6 /      +6.9 / +4.6 /       +19.5 / +16.5 /     +19.5 / +16.5 /
-                                            +0.087 ps           +0.1 ps             +4.6 ps             +4.6 ps
-Port registers from the mean, SS / FF       71.0 / 54.6 ps      53.9 / 47.5 ps      55.6 / 48.5 ps      55.6 / 48.5 ps
-Slew over 0.32 ns at SS (worst)             43 pins (0.600 ns)  43 pins (0.600 ns)  64 pins (0.418 ns)  64 pins (0.418 ns)
-==========================================  ==================  ==================  ==================  ==================
+==========================================  ==================  ==================  ==================  ==================  ==================
+Sign-off                                    signoff-13          signoff-14          signoff-15          signoff-16          signoff-17
+                                            (eco-vt-6)          (clock-vt-1)        (clock-vt-2)        (final-vt-1)        (final-vt-2)
+==========================================  ==================  ==================  ==================  ==================  ==================
+Setup at SS, func                           -16.0 ps, 21        -16.8 ps, 28        -16.2 ps, 8         -0.76 ps, 3         +1.6 ps, met
+Hold at SS / TT / FF                        +1.5 / +12.6 /      +6.9 / +4.6 /       +19.5 / +16.5 /     +19.5 / +16.5 /     +19.5 / +16.5 /
+                                            +0.087 ps           +0.1 ps             +4.6 ps             +4.6 ps             +4.6 ps
+Port registers from the mean, SS / FF       71.0 / 54.6 ps      53.9 / 47.5 ps      55.6 / 48.5 ps      55.6 / 48.5 ps      55.6 / 48.5 ps
+Slew over 0.32 ns at SS (worst)             43 pins (0.600 ns)  43 pins (0.600 ns)  64 pins (0.418 ns)  64 pins (0.418 ns)  64 pins (0.418 ns)
+==========================================  ==================  ==================  ==================  ==================  ==================
 
 Setup at SS on the last three endpoints, all ``corr_ready`` input paths,
 missed by 0.76 ps in sign-off where the session of the last Vt stage read
@@ -231,6 +231,46 @@ LVS, routing rules, equivalence, ``rtl``, gate simulation, mutants 28 of 30
 and 18 of 20, coverage, power 74.151 mW, IR drop 1.20% and 1.25%; 90,756
 logic cells, 23,804 um2.
 
+The last stage's session had met setup by 1.2 ps, and sign-off read
+2 ps less on these paths. ``flow/eco_vt.tcl`` therefore takes a setup
+margin (``ECO_VT_SETUP_MARGIN``), which ``make final-vt`` sets from
+``FINAL_VT_MARGIN``, now 3 ps. Run final-vt-2 made the stage with that
+margin on clock-vt-2's database, in a build folder of its own
+(``make final-vt BUILD=build/r3 CLOCK_VT_ODB=build/passh/5_14_clock_vt.odb
+FINAL_VT_MARGIN=3``, 4 threads; then ``make handoff`` there)::
+
+    eco_vt: routed: ss setup core_clk WNS    -14.2 ps  TNS      -38.1 ps  5 failing
+    eco_vt: setup swapped: ss setup core_clk WNS      3.2 ps  TNS        0.0 ps  0 failing
+    eco_vt: hold swapped: ff hold core_clk WNS      4.6 ps  TNS        0.0 ps  0 failing
+    eco_vt: 22 Vt swaps written to build/r3/final_vt_swaps.txt
+
+signoff-17, the whole sign-off run on it (``runs/excerpts/signoff-17_verdict.txt``),
+met every setup item: +1.6 ps at SS in ``func``, the worst a ``corr_ready``
+path, +105.5 ps at TT, +154.0 ps at FF; hold +19.5, +16.5 and +4.6 ps. Its
+slack check failed on the pending row alone::
+
+    FAIL  slack        36 of 37 items passed, 1031 s
+            fail pending/*: nothing fails under the pending row gldpc_decoder:slack: remove the row
+
+The verdict::
+
+    SIGNOFF FAIL gldpc_decoder (not signed off): 25 passed; failed: slack; open: clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Every other figure is that of signoff-16: port registers 55.6 ps (SS), 50.9
+ps (TT) and 48.5 ps (FF) from the mean, slew over 0.32 ns on 64 pins at SS,
+power 74.151 mW, IR drop 1.20% and 1.25%, DRC, LVS, routing rules,
+equivalence, ``rtl``, gate simulation and mutants passing.
+
+With the row removed, signoff-18 (``signoff run --only slack``, 4 threads,
+beside signoff-17) judged slack on the same layout
+(``runs/excerpts/signoff-18_verdict.txt``)::
+
+    PASS  slack        36 of 36 items passed, 488 s
+    SIGNOFF PARTIAL gldpc_decoder (not signed off): 1 passed; not run: lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure, crossings, frozen, placement, macros, grid, routing, antenna, power, ir, drc, lvs, corners, parasitics, clocks, electrical, sdc, constrained, exceptions, rebuilt, levels, goals, faults, record
+
+final-vt-2 is the layout of the README and ``signoff/pending``; the
+committed flow makes it with its defaults (``FINAL_VT_MARGIN = 3``).
+
 The project's own checks on final-vt-1's layout (the commands of ``make
 own-checks``): the SLVT share is 8.7% of the logic cells, idle
 standard-cell power 5.2% of full load (2.643 against 50.806 mW), the
@@ -238,6 +278,12 @@ four-state reset simulation passes on both netlists, the scan shift through
 all 9 chains and the fixed-latency simulation pass; core_clk skew is
 485.7 ps at SS and 329.8 ps at FF over every sink (fail; flops alone 430.7
 to 647.3 ps at SS).
+
+On final-vt-2's layout the same commands gave the same figures (idle
+power 2.644 against 50.807 mW). The scan shift simulation first failed
+there on its input (``FAIL chain file .../r3/scan_chains.txt not found``:
+the chain file lies in the folder of the scan stage), and passed on all 9
+chains with that file linked into the folder.
 
 6 Weaknesses seen
 =================
@@ -253,6 +299,9 @@ to 647.3 ps at SS).
   and changed nothing at the worst.
 - A second whole detailed route took setup at SS from -21.9 ps on the
   repair's parasitics to -116.8 ps; the Vt swaps won it back with 34 swaps.
+- The last Vt stage's session still reads about 2 ps more setup on the
+  ``corr_ready`` paths than sign-off; its 3 ps margin covers that, and
+  setup meets by 1.6 ps.
 - clock_vt.tcl measures the mean over all registers after each try (about
   10 s a try with three corners).
 - ``duplicates`` reports clock_vt.tcl's writing of the swaps as the same

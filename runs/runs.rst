@@ -100,6 +100,9 @@ clock-vt-2     2026-12-27  clock Vt    -15.9     -0.05     +4.6 (FF)    -       
 signoff-15     2026-12-27  sign-off    -16.2     -0.05     met          -         0          clock-vt-2 database
 final-vt-1     2026-12-27  Vt swaps    +1.2      0         +4.6 (FF)    -         0          23,804, 60%
 signoff-16     2026-12-27  sign-off    -0.8      -0.002    met          -         0          final-vt-1 database
+final-vt-2     2026-12-27  Vt swaps    +3.2      0         +4.6 (FF)    -         0          23,804, 60%
+signoff-17     2026-12-27  sign-off    +1.6      0         met          -         0          final-vt-2 database
+signoff-18     2026-12-27  sign-off    +1.6      0         met          -         -          slack only, final-vt-2
 =============  ==========  ==========  ========  ========  ===========  ========  =========  =====================
 
 Records: ``first_synthesis.rst`` (synth-trial), ``place-1.rst`` (place-1 and place-2),
@@ -177,9 +180,12 @@ in a build folder of its own), signoff-14 (the whole sign-off run on
 clock-vt-1's layout), clock-vt-2 (the clock-tree swaps with a TT corner on
 eco-vt-7's database), signoff-15 (the whole sign-off run on its layout),
 final-vt-1 (Vt swaps in a session with SS, TT and FF on clock-vt-2's
-database) and signoff-16 (the whole sign-off run on its layout).
+database), signoff-16 (the whole sign-off run on its layout), final-vt-2
+(the same stage with a 3 ps setup margin, in a build folder of its own),
+signoff-17 (the whole sign-off run on its layout) and signoff-18 (its slack
+check alone, with the pending row for slack removed).
 The timing of cvt-t1, eco-vt-7 and clock-vt-1 is that of their sessions, on
-the flow's extraction with SS and FF; that of clock-vt-2 and final-vt-1 has a TT corner too,
+the flow's extraction with SS and FF; that of clock-vt-2, final-vt-1 and final-vt-2 has a TT corner too,
 which changes the input delays' reference register (``runs/route-10.rst``,
 section 4).
 Eco-7's, eco-vt-4's, eco-fix-3's, eco-vt-5's and eco-vt-6's timing is that of the flow's

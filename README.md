@@ -9,8 +9,8 @@ hardened flat on ASAP7 at 1.2 GHz (SS, 0.63 V, 100 C) with eight SRAM macros.
 
 ![Routed layout: signal wires on M3 to M7 over the macro row along the south edge](runs/route.png)
 
-The picture is the routed GDS of run `final-vt-1`, the layout of sign-off run
-`signoff-16` (`runs/route-10.rst`, drawn by `make image-routed`): the top cell's shapes on M3 to M7, one colour a layer,
+The picture is the routed GDS of run `final-vt-2`, the layout of sign-off run
+`signoff-17` (`runs/route-10.rst`, drawn by `make image-routed`): the top cell's shapes on M3 to M7, one colour a layer,
 supply straps on M5 to M7 included. The placed database of run `place-3`
 is drawn in `runs/place.png`.
 
@@ -24,55 +24,55 @@ described in `runs/` and listed in `runs/runs.rst`.
 |---|---|---|---|
 | Iteration time ratio (`iteration_cycles * lanes / 36864`) | at most 1.06 | 1.000 (9,216 cycles, 4 lanes) | bench `test=workload`, `make bench` |
 | Worst modelled iteration | at most 4.5% over 9,216 slots | 9,216 slots, 0 stalls (seed 2) | `runs/model.rst` |
-| Placed cells | about 52,000 | 90,756 logic cells on final-vt-1's routed layout (90,098 on eco-vt-6's); 81,179 synthesized (`names-5`) | `signoff-16` |
+| Placed cells | about 52,000 | 90,756 logic cells on final-vt-2's routed layout (90,098 on eco-vt-6's); 81,179 synthesized (`names-5`) | `signoff-17` |
 | Macro area | at least 9,899 um2 | 9,899.5 um2 | `place-1` |
-| Core, 1.5:1 at 53% utilization | 53% at the floorplan | core 243.648 x 162.0 um (39,471 um2) in a die of 247.968 x 166.32 um (41,242 um2) by sign-off's measure; 53.2% at the floorplan, 60% routed (23,804 um2) | `names-5`, `eco-fix-4`, `signoff-16` |
+| Core, 1.5:1 at 53% utilization | 53% at the floorplan | core 243.648 x 162.0 um (39,471 um2) in a die of 247.968 x 166.32 um (41,242 um2) by sign-off's measure; 53.2% at the floorplan, 60% routed (23,804 um2) | `names-5`, `eco-fix-4`, `signoff-17` |
 | core_clk setup at SS, placed (func) | WNS no worse than -42 ps (5% of the period) | +11.5 ps with the committed synthesis (`names-2`); +10.9 ps, TNS 0 on the netlist of the routed layout (`place-3`) | `names-2`, `place-3`, held by `make check-timing` in CI |
 | core_clk setup at SS, clock tree and global route (func) | met | -116.6 ps after the tree's repair (`cts-6`), -117.6 ps on 353 endpoints at global route (`grt-9`); -35.4 ps and -20.8 ps on the previous pass (`cts-5`, `grt-8`) | `cts-6`, `grt-9` |
-| Setup at SS, routed (func and shift) | met | -0.76 ps at SS in `func` on 3 endpoints (1.6 ps in all, worst `corr_ready` to `u_corr_output.skid_q[15]`), met at TT, FF, in `shift` and on every output, after a second repair round and whole detailed route (-116.8 ps on the flow's extraction), 34 Vt swaps, 11 clock-tree Vt swaps and 5 Vt swaps in a session with SS, TT and FF; -16.2 ps before the last 5 (`signoff-15`), -16.0 ps on 21 endpoints on eco-vt-6's layout (`signoff-13`) | `signoff-16` on `final-vt-1` |
-| Hold, routed | met | met at every corner in both modes: +19.5 ps at SS (post bank 2's macro output into its read-capture register), +16.5 ps at TT, +4.6 ps at FF (a scan link into the router); +1.5, +12.6 and +0.087 ps on eco-vt-6's layout (`signoff-13`) | `signoff-16` on `final-vt-1` |
-| Port-register skew and clock-pin slew | within 41.65 ps of the mean; 60 ps at TT | 55.6 ps (SS), 50.9 ps (TT), 48.5 ps (FF), 24 of 142 over, worst `u_corr_output.corr_data[21]`; clock-pin slew met (52.0 ps at TT); 71.0, 61.5 and 54.6 ps on eco-vt-6's layout (`signoff-13`) | `signoff-16` |
+| Setup at SS, routed (func and shift) | met | met: +1.6 ps at SS in `func` (worst `corr_ready` into `u_corr_output`), met at TT, FF, in `shift` and on every output, after a second repair round and whole detailed route (-116.8 ps on the flow's extraction), 34 Vt swaps, 11 clock-tree Vt swaps and 22 Vt swaps with a 3 ps margin in a session with SS, TT and FF; -0.76 ps on 3 endpoints with 5 swaps and no margin (`signoff-16`), -16.0 ps on 21 endpoints on eco-vt-6's layout (`signoff-13`) | `signoff-17` on `final-vt-2`; `signoff-18` (`--only slack`) passes |
+| Hold, routed | met | met at every corner in both modes: +19.5 ps at SS (post bank 2's macro output into its read-capture register), +16.5 ps at TT, +4.6 ps at FF (a scan link into the router); +1.5, +12.6 and +0.087 ps on eco-vt-6's layout (`signoff-13`) | `signoff-17` on `final-vt-2` |
+| Port-register skew and clock-pin slew | within 41.65 ps of the mean; 60 ps at TT | 55.6 ps (SS), 50.9 ps (TT), 48.5 ps (FF), 24 of 142 over, worst `u_corr_output.corr_data[21]`; clock-pin slew met (52.0 ps at TT); 71.0, 61.5 and 54.6 ps on eco-vt-6's layout (`signoff-13`) | `signoff-17` |
 | Hold at SS and FF, global route | met | +8.6 ps (SS), +5.6 ps (FF) after 1,611 delay cells (`grt-9`); the tree's hold buffers fell from 8,468 to 2,407 with the chains ordered by clock leaf (`cts-5` against `cts-6`) | `grt-9`, `cts-6` |
 | cfg_clk setup at SS | met | +166.5 ps at global route, +1,320.6 ps placed | `cts-2`, `place-3` |
 | Shift mode, placed | met | every group met (core_clk +9,174 ps, max_delay +7,831 ps) | `place-3` |
-| core_clk skew | at most 80 ps | 485.7 ps (SS), 329.8 ps (FF) over every sink on final-vt-1's layout, flops alone 430.7 to 647.3 ps and 271.5 to 435.4 ps; 522.4 ps and 344.5 ps on eco-vt-6's; 324.6 ps, 187.8 ps on the tree database; the root clock gates are the earliest sinks | `scripts/check_skew.tcl` on `final-vt-1` |
-| SLVT share | at most 35% of cells | 8.7% of the logic cells on final-vt-1's layout | `scripts/check_vt_share.tcl` on `final-vt-1` |
-| Idle against full-load standard-cell power | at most 15% | 5.2% (2.643 against 50.806 mW, TT) on final-vt-1's layout | `scripts/check_power.py` on `final-vt-1` |
-| Four-state reset simulation (R7) | no control output unknown after reset | passes on the synthesized and on final-vt-1's final netlist | `tests/reset/run.sh` on `final-vt-1` |
-| Scan shift through every chain | no bit lost or inverted | 9 chains pass on final-vt-1's database, in the order that the tree stage wrote | `tests/scan/run.sh` on `final-vt-1` |
-| Fixed latencies on a netlist | 1 cycle; at most 15 cycles | pass on final-vt-1's final netlist | `tests/latency/run.sh` on `final-vt-1` |
+| core_clk skew | at most 80 ps | 485.7 ps (SS), 329.8 ps (FF) over every sink on final-vt-2's layout, flops alone 430.7 to 647.3 ps and 271.5 to 435.4 ps; 522.4 ps and 344.5 ps on eco-vt-6's; 324.6 ps, 187.8 ps on the tree database; the root clock gates are the earliest sinks | `scripts/check_skew.tcl` on `final-vt-2` |
+| SLVT share | at most 35% of cells | 8.7% of the logic cells on final-vt-2's layout | `scripts/check_vt_share.tcl` on `final-vt-2` |
+| Idle against full-load standard-cell power | at most 15% | 5.2% (2.644 against 50.807 mW, TT) on final-vt-2's layout | `scripts/check_power.py` on `final-vt-2` |
+| Four-state reset simulation (R7) | no control output unknown after reset | passes on the synthesized and on final-vt-2's final netlist | `tests/reset/run.sh` on `final-vt-2` |
+| Scan shift through every chain | no bit lost or inverted | 9 chains pass on final-vt-2's database, in the order that the tree stage wrote | `tests/scan/run.sh` on `final-vt-2` |
+| Fixed latencies on a netlist | 1 cycle; at most 15 cycles | pass on final-vt-2's final netlist | `tests/latency/run.sh` on `final-vt-2` |
 | Bench runs | all pass | 12 of 12, 17 s together | `make bench` |
-| Gate simulation | every run from random starts on both netlists | 24 of 24 (synthesized netlist and final-vt-1's final netlist) | `signoff-16` |
-| Netlist size and structure | at most 1.5 times 104,000 cells; no unlisted latch, loop or unread input | 81,179 synthesized cells (81,171 by sign-off's count), 90,756 logic cells on the final netlist; size and structure pass | `signoff-16` |
-| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 caught (93.3%, 90%); the 4 survivors are those of `runs/mutants.rst` | `signoff-16` (default draw) |
+| Gate simulation | every run from random starts on both netlists | 24 of 24 (synthesized netlist and final-vt-2's final netlist) | `signoff-17` |
+| Netlist size and structure | at most 1.5 times 104,000 cells; no unlisted latch, loop or unread input | 81,179 synthesized cells (81,171 by sign-off's count), 90,756 logic cells on the final netlist; size and structure pass | `signoff-17` |
+| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 caught (93.3%, 90%); the 4 survivors are those of `runs/mutants.rst` | `signoff-17` (default draw) |
 | Coverage | 90% of lines and branches | 99.2% of lines, 95.5% of branches before exclusions; 100% after | `signoff run --only coverage`, `signoff-6`; passes in `signoff-11` |
-| Crossings | every crossing listed | pass on final-vt-1's netlist | `signoff-16` |
+| Crossings | every crossing listed | pass on final-vt-2's netlist | `signoff-17` |
 | Early sign-off on the placed database | PARTIAL with no failure | PARTIAL: lock, placement, sdc, constrained, exceptions pass | `make early` on `place-3` |
 | Detailed routing | no marker | 0 markers after the whole detailed route of the second round's repaired database from its guides, 1 h 36 min at 12 threads, 38.6 GB peak, 937,126 um; the first round's: 0 markers, 1 h 50 min, 39.0 GB | `eco-fix-4`, `eco-fix-3` |
-| Register names against the RTL (`rtl`) | every register proved | pass on final-vt-1's netlist, 4 of 49,292 compare points on 20,000 random cycles rather than a proof | `signoff-16` |
-| DRC, LVS | pass | pass on final-vt-1's GDS (258 rules, 0 markers; every database wire in the GDS) | `signoff-16` |
-| Routing rules | pass | pass, 0 markers | `signoff-16` |
-| Static IR drop, power | pass | pass; 8.39 mV (1.20%) on VDD, 8.73 mV (1.25%) on VSS, power 74.151 mW | `signoff-16` |
-| Slew and capacitance | Liberty's and the SDC's limits | slew over 0.32 ns on 64 pins at SS (worst 0.418 ns; 34 of them SE pins of router flops at 0.321 to 0.336 ns), 54 at TT, 56 at FF, after eco_fix.tcl's second slew repair and the whole detailed route that followed it (43 pins, worst 0.600 ns, on eco-vt-6's layout, `signoff-13`); capacitance met | `signoff-16` |
-| Whole sign-off | SIGNOFF PASS | SIGNOFF OPEN: 25 checks passed; slack, clocks and electrical open, each in `signoff/pending` | `signoff-16` (`runs/route-10.rst`); `signoff-13` to `signoff-15` the same |
+| Register names against the RTL (`rtl`) | every register proved | pass on final-vt-2's netlist, 4 of 49,292 compare points on 20,000 random cycles rather than a proof | `signoff-17` |
+| DRC, LVS | pass | pass on final-vt-2's GDS (258 rules, 0 markers; every database wire in the GDS) | `signoff-17` |
+| Routing rules | pass | pass, 0 markers | `signoff-17` |
+| Static IR drop, power | pass | pass; 8.39 mV (1.20%) on VDD, 8.73 mV (1.25%) on VSS, power 74.151 mW | `signoff-17` |
+| Slew and capacitance | Liberty's and the SDC's limits | slew over 0.32 ns on 64 pins at SS (worst 0.418 ns; 34 of them SE pins of router flops at 0.321 to 0.336 ns), 54 at TT, 56 at FF, after eco_fix.tcl's second slew repair and the whole detailed route that followed it (43 pins, worst 0.600 ns, on eco-vt-6's layout, `signoff-13`); capacitance met | `signoff-17` |
+| Whole sign-off | SIGNOFF PASS | SIGNOFF FAIL: 25 checks passed; slack failed on its pending row alone ("nothing fails under the pending row gldpc_decoder:slack: remove the row"), every slack item met; clocks and electrical open, each in `signoff/pending`. With the row removed, slack passes (`signoff-18`, `--only slack`); no whole run was made after that | `signoff-17` (`runs/route-10.rst`); `signoff-13` to `signoff-16` SIGNOFF OPEN with slack, clocks and electrical open |
 
 ## Status
 
-The block is **not signed off**. The layout of this pass is final-vt-1
+The block is **not signed off**. The layout of this pass is final-vt-2
 (`runs/route-10.rst`). On eco-vt-6's layout (`runs/route-9.rst`), `make
 eco-fix-2` repaired slew and hold once more on the routed parasitics
 (`flow/eco_fix.tcl` round 2: slew with `test_mode` free and a 20% margin,
 hold with a 12 ps margin) and routed the whole design again from the
 guides (`eco-fix-4`, 0 markers); `make eco-fix-2-vt` made 34 Vt swaps,
 `make clock-vt` 11 Vt swaps in the clock tree for setup and port skew
-(`flow/clock_vt.tcl`), and `make final-vt` 5 Vt swaps in a session with SS,
-TT and FF whose input delays refer to the register that sign-off chooses.
-The whole `signoff run` on it (`signoff-16`) ended SIGNOFF OPEN, with
-slack, clocks and electrical open. Against eco-vt-6's layout (`signoff-13`),
-setup went from -16.0 ps on 21 endpoints to -0.76 ps on 3, hold at FF from
-+0.087 ps to +4.6 ps, port-register skew from 71.0 ps to 55.6 ps at SS, and
-the worst slew from 0.600 ns to 0.418 ns, while the pins over the slew limit
-went from 43 to 64. Every miss stands in `signoff/pending` with its figure.
+(`flow/clock_vt.tcl`), and `make final-vt` 22 Vt swaps with a 3 ps setup
+margin in a session with SS, TT and FF whose input delays refer to the
+register that sign-off chooses. The whole `signoff run` on it (`signoff-17`) met every setup and hold item and ended SIGNOFF FAIL, on the slack check's pending row alone, which no longer had a miss under it; the row is removed, and the slack check alone then passed (`signoff-18`). Clocks and electrical stay open. Against eco-vt-6's layout
+(`signoff-13`), setup went from -16.0 ps on 21 endpoints to met (+1.6 ps),
+hold at FF from +0.087 ps to +4.6 ps, port-register skew from 71.0 ps to
+55.6 ps at SS, and the worst slew from 0.600 ns to 0.418 ns, while the pins
+over the slew limit went from 43 to 64. Every miss stands in
+`signoff/pending` with its figure.
 
 Routing only the repaired nets, with the other wires in place, stopped on
 DRT-1231 (a pin without access point) on untouched nets in every try
@@ -99,13 +99,10 @@ Closed:
   views of the committed flow, and the project's own sign-off scripts
   (`make own-checks`, with `make own-check-cases` running each on its bad
   inputs).
-* On final-vt-1's layout (`signoff-16`): hold, clock-pin slew, `rtl`, crossings, routing rules, DRC, LVS, IR drop, power, grid, placement, macros, equivalence, gate simulation, the testbench, coverage and mutants pass; so do the SLVT share, idle power, the reset, scan and fixed-latency simulations.
+* On final-vt-2's layout (`signoff-17`): setup and hold, clock-pin slew, `rtl`, crossings, routing rules, DRC, LVS, IR drop, power, grid, placement, macros, equivalence, gate simulation, the testbench, coverage and mutants pass; so do the SLVT share, idle power, the reset, scan and fixed-latency simulations.
 
 Open:
 
-* Setup at SS in `func`: -0.76 ps on 3 endpoints (`corr_ready` to
-  `u_corr_output.skid_q[15]`), where the last Vt stage's session read
-  +1.2 ps (`runs/route-10.rst`, section 5).
 * Port-register skew 55.6 ps at SS (41.65 ps allowed), 24 of 142 over, the
   worst the `corr_data` registers, whose branch is SLVT from the output
   clock gate down; an earlier clock there costs the `corr_ready` input paths
@@ -121,7 +118,8 @@ Open:
   slew repair changes every net's wires.
 * The flow's sessions before the last Vt stage read the SDC with SS and FF
   only, so their input delays refer to another register than sign-off's
-  (`runs/route-10.rst`, section 6).
+  (`runs/route-10.rst`, section 6); setup meets by 1.6 ps, after the last
+  stage repaired to a 3 ps margin in its own session.
 * core_clk skew is 485.7 ps at SS over every sink (80 ps allowed); the root
   clock gates are the earliest sinks, and the flops alone spread 216.6 ps.
 * The cell count is well over the plan's 52,000 (specification, section 8.1,
