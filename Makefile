@@ -286,10 +286,11 @@ $(CLOCK_VT_ODB): $(STAMPS)/clock_vt.sha
 	STEP=apply INPUT_ODB=$(CLOCK_VT_INPUT) OUTPUT_ODB=$@ SWAPS=$(BUILD)/clock_vt_swaps.txt $(OPENROAD_RUN) flow/eco_vt.tcl 2>&1 | tee $(LOGS)/5_15_clock_vt_apply.log
 
 # Vt swaps for setup and hold once more on the clock-tree swaps' database,
-# in a session with SS, TT and FF whose input delays refer to the register
-# that sign-off chooses (ECO_VT_THREE_CORNERS, three_corners.tcl): the other
-# Vt stages' sessions met input paths that sign-off found at -16.2 ps
-# (signoff-15).
+# in a session with SS, TT and FF that reads the SDC after the parasitics,
+# as sign-off does, so that the input delays refer to a register chosen over
+# the same corners (ECO_VT_THREE_CORNERS, three_corners.tcl); the choice can
+# still differ from sign-off's. The other Vt stages' sessions met input
+# paths that sign-off found at -16.2 ps (signoff-15).
 # FINAL_VT_MARGIN is the setup margin of its repair in ps (ECO_VT_SETUP_MARGIN).
 # With none, the session met setup at +1.2 ps and sign-off read -0.76 ps on
 # three corr_ready input paths (run final-vt-1, signoff-16); with 3 ps the

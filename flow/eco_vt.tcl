@@ -57,8 +57,11 @@ if {$step ne "find"} { error "eco_vt: STEP is find or apply, not $step" }
 
 set reports $::env(REPORTS)
 if {[info exists ::env(ECO_VT_THREE_CORNERS)] && $::env(ECO_VT_THREE_CORNERS)} {
-    # SS, TT and FF, and the SDC read after the parasitics, so that the input
-    # delays refer to the register that sign-off chooses (three_corners.tcl).
+    # SS, TT and FF, and the SDC read after the parasitics, as sign-off
+    # reads them, so that the input delays refer to a register chosen over
+    # the same corners (three_corners.tcl). The choice can still differ:
+    # sign-off took u_router.g_stage[5].g_half[0].word[81] where the session
+    # of clock-vt-2 took u_router.g_stage[6].g_half[0].word[79].
     source [file join [file dirname [info script]] three_corners.tcl]
     read_three_corner_views
     read_db $::env(INPUT_ODB)

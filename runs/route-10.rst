@@ -37,7 +37,9 @@ folder); make then took the route and later stages.
 ``make final-vt`` (run final-vt-1) followed in the same folder at 4
 threads, with ``-o`` for the databases up to the clock-tree swaps' too.
 ``flow/eco_vt.tcl`` gained a setup margin (``ECO_VT_SETUP_MARGIN``, set by
-``FINAL_VT_MARGIN``, default 0) after final-vt-1; with the default its
+``FINAL_VT_MARGIN``) after final-vt-1; with a margin of 0 its commands are
+those that ran there. A comment of its three-corner branch was corrected
+after final-vt-2 (the reference register can differ from sign-off's); its
 commands are those that ran.
 
 cvt-t1 (one round of the clock-tree swaps) and clock-vt-1 (the first
@@ -299,6 +301,10 @@ chains with that file linked into the folder.
   and changed nothing at the worst.
 - A second whole detailed route took setup at SS from -21.9 ps on the
   repair's parasitics to -116.8 ps; the Vt swaps won it back with 34 swaps.
+- The session's reference register for the input delays is not always
+  sign-off's: clock-vt-2's session took
+  ``u_router.g_stage[6].g_half[0].word[79]``, sign-off on that layout and on
+  final-vt-2 ``u_router.g_stage[5].g_half[0].word[81]``.
 - The last Vt stage's session still reads about 2 ps more setup on the
   ``corr_ready`` paths than sign-off; its 3 ps margin covers that, and
   setup meets by 1.6 ps.

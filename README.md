@@ -66,8 +66,9 @@ hold with a 12 ps margin) and routed the whole design again from the
 guides (`eco-fix-4`, 0 markers); `make eco-fix-2-vt` made 34 Vt swaps,
 `make clock-vt` 11 Vt swaps in the clock tree for setup and port skew
 (`flow/clock_vt.tcl`), and `make final-vt` 22 Vt swaps with a 3 ps setup
-margin in a session with SS, TT and FF whose input delays refer to the
-register that sign-off chooses. The whole `signoff run` on it (`signoff-17`) met every setup and hold item and ended SIGNOFF FAIL, on the slack check's pending row alone, which no longer had a miss under it; the row is removed, and the slack check alone then passed (`signoff-18`). Clocks and electrical stay open. Against eco-vt-6's layout
+margin in a session with SS, TT and FF that reads the SDC after the
+parasitics, as sign-off does (its input delays refer to a register chosen
+over those corners; sign-off's choice can still differ). The whole `signoff run` on it (`signoff-17`) met every setup and hold item and ended SIGNOFF FAIL, on the slack check's pending row alone, which no longer had a miss under it; the row is removed, and the slack check alone then passed (`signoff-18`). Clocks and electrical stay open. Against eco-vt-6's layout
 (`signoff-13`), setup went from -16.0 ps on 21 endpoints to met (+1.6 ps),
 hold at FF from +0.087 ps to +4.6 ps, port-register skew from 71.0 ps to
 55.6 ps at SS, and the worst slew from 0.600 ns to 0.418 ns, while the pins
