@@ -84,6 +84,89 @@ Shifts are chosen so that the two windows that meet in each slot of a layer
 boundary are single words in opposite banks wherever the 4-cycle rule allows
 (section 5.3).
 
+2.4 Code tables
+---------------
+
+The block column and the shift of every slot of every layer are given in the
+next table, as column/shift. These tables define the code. They are built
+from seed 2 and meet every rule of sections 2.1 to 2.3. No boundary slot
+conflicts by the rule of sections 4.2 and 5.3, so ``B[L]`` (section 4.5) is 0
+at every boundary.
+
+.. Generated table, do not edit. Made from rtl/gldpc_code_pkg.sv by
+..   python3 model/document_code.py
+
+====  =======  =======  =======  =======  =======  =======  =======  =======  =======
+Slot  Layer 0  Layer 1  Layer 2  Layer 3  Layer 4  Layer 5  Layer 6  Layer 7  Layer 8
+====  =======  =======  =======  =======  =======  =======  =======  =======  =======
+0     116/43   6/16     124/59   12/4     30/24    62/38    112/25   134/41   136/20
+1     105/10   1/16     23/21    125/40   25/60    111/9    51/28    123/6    89/60
+2     74/11    20/16    84/25    136/36   80/28    12/32    82/32    100/10   94/20
+3     59/52    77/0     113/41   101/25   35/42    131/53   13/36    37/53    35/9
+4     10/6     12/54    128/9    92/60    112/4    90/57    72/38    118/16   130/54
+5     131/44   33/16    49/60    33/6     29/52    117/38   1/55     71/40    53/27
+6     102/56   34/41    40/52    78/10    18/23    2/36     28/48    114/28   110/10
+7     47/32    133/8    31/55    69/6     19/58    139/9    115/52   91/11    115/57
+8     0/10     136/60   18/10    14/59    36/6     42/22    126/32   128/43   82/21
+9     109/41   69/28    71/40    17/22    129/40   143/16   11/24    33/38    45/21
+10    44/53    62/41    116/22   134/38   94/21    120/0    84/44    12/20    70/42
+11    21/21    99/6     85/27    143/0    39/44    3/21     59/12    101/27   25/41
+12    2/38     4/23     106/40   90/59    0/12     40/22    130/8    50/48    30/22
+13    61/57    43/12    91/48    95/28    65/42    109/28   41/37    81/21    79/37
+14    128/6    92/23    132/41   64/56    102/0    114/9    18/20    24/36    88/55
+15    65/12    117/48   47/20    99/41    49/55    9/10     49/26    17/4     11/53
+16    16/5     88/56    38/32    68/40    126/23   16/7     34/20    86/7     54/58
+17    15/55    83/42    103/21   97/7     7/21     95/43    25/23    107/36   125/48
+18    118/25   14/37    126/16   56/16    74/48    122/55   38/36    80/21    68/38
+19    143/38   125/48   135/28   67/7     61/58    97/42    35/60    131/12   75/58
+20    50/12    76/55    82/12    108/54   86/36    92/55    30/44    142/16   104/25
+21    97/54    35/5     41/54    81/40    71/27    37/42    129/48   143/58   135/9
+22    124/26   108/39   102/16   98/55    82/41    14/58    108/8    138/24   72/36
+23    63/28    53/6     51/52    119/41   113/53   87/10    21/16    103/52   23/41
+24    80/11    42/59    80/4     42/48    104/54   20/32    68/32    98/9     20/24
+25    17/22    13/0     59/11    55/26    11/12    119/55   135/10   15/55    69/9
+26    98/12    114/58   74/6     46/55    140/5    106/56   44/8     66/48    34/54
+27    19/27    67/6     61/22    57/32    51/9     47/23    31/5     99/53    93/44
+28    120/16   104/55   72/5     100/26   76/6     58/26    94/4     2/53     4/12
+29    113/54   139/43   131/56   115/8    85/26    17/44    23/27    111/0    67/43
+30    18/58    22/5     2/60     20/0     132/43   6/20     76/4     122/53   112/9
+31    55/38    79/27    45/37    89/48    23/55    5/41     7/59     137/4    7/54
+32    134/16   24/20    118/43   114/56   96/43    78/54    136/44   32/25    56/8
+33    9/7      5/28     109/4    43/48    91/53    83/43    19/16    39/48    43/59
+34    96/21    46/5     26/55    130/44   44/59    60/6     4/54     58/39    78/48
+35    27/0     7/0      39/6     117/54   103/40   69/56    93/40    3/23     41/0
+36    132/11   28/21    66/40    54/21    138/36   64/52    96/44    6/16     14/55
+37    49/55    57/8     141/54   83/42    141/57   77/8     121/24   27/7     85/16
+38    40/41    54/55    0/36     34/26    84/0     52/6     104/23   10/44    46/56
+39    101/57   119/0    87/9     53/23    13/10    33/59    53/4     105/23   121/43
+40    106/44   130/48   120/55   52/40    70/54    98/42    46/59    52/10    28/56
+41    31/58    75/38    21/56    79/6     73/22    43/7     75/27    5/10     141/48
+42    90/53    142/36   110/60   122/43   116/53   22/36    0/16     74/25    36/12
+43    103/36   121/20   137/44   133/28   123/37   81/59    141/38   77/28    127/32
+44    100/25   30/37    112/48   16/53    124/5    24/20    116/12   40/58    92/11
+45    39/53    25/40    107/24   37/0     21/6     63/22    73/36    109/20   1/11
+46    66/59    94/8     50/60    10/4     72/21    118/36   36/52    62/32    140/12
+47    87/59    29/6     129/48   111/27   31/38    57/53    67/6     95/52    13/11
+48    8/4      68/59    48/32    60/37    28/59    48/9     140/55   120/12   76/53
+49    3/25     115/0    19/5     3/24     1/7      55/57    79/36    47/55    117/44
+50    86/60    56/11    44/27    62/32    26/43    66/20    56/37    8/28     42/4
+51    71/39    93/58    11/6     127/27   121/0    105/9    127/58   87/39    57/23
+52    138/55   70/4     58/60    24/39    88/23    32/32    124/44   102/21   84/37
+53    95/53    81/8     63/48    5/53     137/38   15/56    133/42   139/55   83/36
+54    126/59   52/7     36/20    22/36    38/58    142/41   88/48    60/60    22/38
+55    137/42   111/23   9/5      139/26   135/37   27/56    113/0    55/40    133/25
+56    32/22    64/43    96/53    32/40    8/55     134/40   26/48    90/20    26/9
+57    129/58   73/8     105/25   93/38    45/28    89/10    85/25    63/32    29/36
+58    60/32    122/44   8/54     6/11     110/57   10/41    132/20   106/37   64/27
+59    123/16   127/52   27/4     15/27    41/8     125/25   29/44    9/28     51/37
+60    58/53    140/44   138/28   142/38   50/21    100/5    70/48    48/60    38/36
+61    91/56    37/36    65/25    77/38    59/22    101/32   45/44    65/24    119/36
+62    48/55    78/7     86/21    4/32     128/9    54/48    110/59   16/32    108/41
+63    107/42   89/55    123/44   75/59    107/4    99/16    61/58    97/8     73/24
+====  =======  =======  =======  =======  =======  =======  =======  =======  =======
+
+.. End of generated table
+
 3 Arithmetic
 ============
 
