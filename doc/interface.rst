@@ -3,9 +3,9 @@
 .. gldpc_decoder ports, registers and frame formats
 .. ===========================================================================
 
-==================================
+=====================================
 gldpc_decoder Interface Specification
-==================================
+=====================================
 
 1 Ports
 =======
@@ -115,11 +115,19 @@ The requester raises ``reg_req`` with ``reg_write``, ``reg_addr`` and
 that cycle for a read. The access takes place once, in that cycle. The
 requester drops ``reg_req`` in the next cycle or, for a back-to-back access,
 keeps it high with the next access's fields. Registers on the cfg side
-answer in the cycle after ``reg_req`` rises at the earliest; accesses that
-need the core side take the handshake latency, about 6 cfg_clk cycles. Such
-accesses wait while the core is in reset, and complete after it ends. Reads
-of unmapped addresses return 0, and writes to them or to read-only registers
-are acknowledged and ignored.
+answer in the cycle after ``reg_req`` rises at the earliest. A write of
+``LIMIT`` is acknowledged once the core has its copy, so it takes the
+handshake latency and waits while the core is in reset.
+
+Accesses that need the core side take the handshake latency. At the rated
+clocks they are acknowledged 5 or 6 cfg_clk cycles after ``reg_req`` rises,
+and table accesses 6 or 7, back-to-back accesses included. After a cfg reset
+the cfg side first sends ``LIMIT`` to the core, and an access that waits for
+that transfer takes up to 17 cycles. Each further header that the soft input
+accepts during a table access delays it by one core_clk cycle. Such accesses
+wait while the core is in reset, and complete after it ends. Reads of
+unmapped addresses return 0, and writes to them or to read-only registers are
+acknowledged and ignored. A read of ``TABLE_COMMIT`` returns 0.
 
 3.2 Register map
 ----------------
@@ -154,9 +162,12 @@ Register             Bits     Field
 ``LIMIT``            5:0      iteration limit; a write of 0 stores 1
 ``STATUS``           0        decode or load in progress
 ``STATUS``           1        a complete codeword waits in the raw area
-``STATUS``           2        output frame in progress
+``STATUS``           2        output frame in progress, from one core_clk
+                              cycle after bit 0 falls until the last beat is
+                              taken
 ``STATUS``           3        core settings valid
 ``DECODED``          31:0     output frames started since the core reset
+                              (counted when beat 0 is first offered)
 ``FAILED``           31:0     of those, frames whose converged flag was 0
 ``TABLE_LOW``        29:0     entries 0 to 5 of a table write, staged
 ``TABLE_COMMIT``     9:0      entries 6 and 7
@@ -235,4 +246,10 @@ Soft input and decode on a bank             Raw words wait for free bank
 Register access needing the core during a   The access waits without
 core reset                                  ``reg_ack`` and completes after
                                             the reset.
+Table commit in flight and a cfg reset      The commit is carried out whole,
+                                            without ``reg_ack``. A request
+                                            still high when the reset ends is
+                                            then carried out again, with
+                                            ``TABLE_LOW`` at 0 (Design
+                                            Specification, section 7.2).
 ==========================================  ==================================

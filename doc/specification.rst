@@ -477,6 +477,12 @@ the core settings are valid. The decode follows the load, and the output
 follows the decode. The raw area is free for the next header once the loader
 has read it.
 
+A load takes 221 core_clk cycles from its start to the start of the decode,
+about one raw word a cycle. Beat 0 of the output frame is offered 100 cycles
+after the last slot of the decode. They hold the final flush pass of 64
+slots, a wait of 24 cycles, the drain of the lanes and the output registers,
+and do not vary.
+
 The soft input packs four beats into a raw word and holds up to four words.
 Each cycle the router grants a raw write to the word's bank when the decode,
 loader and output leave that bank free, and ``soft_ready`` falls when the
@@ -536,6 +542,10 @@ core_clk    0.833 ns       10 ns         25 ps / 8 ps
 cfg_clk     4.0 ns, async  10 ns         120 ps / 8 ps
 ==========  =============  ============  ===================================
 
+Either clock may run at any frequency up to its rated one, as long as
+cfg_clk is slower than core_clk. The reset lengths of section 7.3 count
+cycles of each clock.
+
 In ``func`` the constraints hold ``scan_enable`` and ``test_mode`` at 0. In
 ``shift`` both are 1, and nine chains (eight on core_clk, one on cfg_clk)
 shift at 100 MHz. Flops have synchronous resets or none, since the kit's scan
@@ -552,7 +562,8 @@ synchronized reset. While asserted it forces every root clock gate of its
 domain on, so gated units see reset edges. It clears the SRAM enables; SRAM
 address and data registers have no reset.
 
-Each side sees the other's reset through a two-flop synchronizer.
+The cfg side sees a core reset through a two-flop synchronizer. The core side
+sees a cfg reset only as a request that falls.
 
 ===============  ==========================================================
 Reset            Effect
@@ -562,9 +573,10 @@ Reset            Effect
                  ``corr_valid`` low, clears the counters and marks the core
                  settings invalid. Registers, LLR tables and the cfg side are
                  kept.
-``cfg_rst_n``    returns the registers to their defaults and drops a register
-                 access in flight. A decode in flight finishes with the limit
-                 it captured.
+``cfg_rst_n``    returns the registers to their defaults and ends a register
+                 access in flight without ``reg_ack``. A request still high
+                 when the reset ends is then carried out as a new access. A
+                 decode in flight finishes with the limit it captured.
 ===============  ==========================================================
 
 7.3 Reset length
@@ -651,8 +663,9 @@ end.
 8.4 Power grid
 --------------
 
-Signals use M1 to M7. The grid uses M1 and M2 rails, straps on M5 and M6, and
-a mesh on M8 and M9, whose M9 straps are the block's supply pins. Each
+Signals use M1 to M7. The grid uses M1 and M2 rails, straps on M5 and M6,
+narrow M7 straps under the M9 pins that join M6 to M8, and a mesh on M8 and
+M9, whose M9 straps are the block's supply pins. Each
 macro's M4 supply pins are joined by M5 straps. Static IR drop must stay
 within 3% on each rail, counting 2.0 mW for each 256 x 128 macro and 0.3 mW
 for the 32 x 46 on top of their Liberty power (2.69 pJ a clock edge and

@@ -29,7 +29,7 @@ add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4 -offs
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 
 # Mesh
-# M6 and M8 both run east-west, so short M7 straps under the M9 pins carry the
+# M6 and M8 both run east-west, so narrow M7 straps under the M9 pins carry the
 # M6 straps up; pdngen leaves M6 unconnected (PDN-0179) without them.
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 2.656 -pitch 21.6 -offset 4.528
 add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 1.6   -pitch 21.6 -offset 4.0

@@ -58,10 +58,14 @@ described in `runs/` and listed in `runs/runs.rst`.
 
 ## Status
 
-**SIGNOFF PASS.** The whole `signoff run` on the layout of this pass,
-slew-fvt-1 (`runs/route-11.rst`), passed 28 checks with none open or
-failed (`signoff-23`). The project's own core_clk skew check still fails
-(470.3 ps at SS against 80 ps) and stands in `signoff/pending`.
+**Not signed off.** The whole `signoff run` on the layout of this pass,
+slew-fvt-1 (`runs/route-11.rst`), gave SIGNOFF PASS, with 28 checks passed
+and none open or failed (`signoff-23`). The project's own scripts do not
+all pass on that layout. The core_clk skew check fails (470.3 ps at SS
+against 80 ps) and stands in `signoff/pending`. The idle-power, reset, scan
+and fixed-latency checks have not run on slew-fvt-1's layout. They passed
+on port-vt-t1's, the layout before the slew repair, and need `make
+own-checks` on a rebuilt layout.
 
 The chain after final-vt-2 (`runs/route-10.rst`) has four new stages:
 
@@ -128,8 +132,8 @@ Open:
 * core_clk skew is 470.3 ps at SS over every sink (80 ps allowed); the root
   clock gates are the earliest sinks, and the flops alone spread 201.4 ps.
 * The project's idle-power, reset, scan and latency checks ran on
-  port-vt-t1's layout; on slew-fvt-1's they had not ended when this pass
-  was recorded.
+  port-vt-t1's layout. On slew-fvt-1's they had not ended when this pass
+  was recorded, and they have not run on that layout since.
 * The cell count is well over the plan's 52,000 (specification, section 8.1,
   gives the reason for four lanes).
 * Four mutants survive for reasons given in `runs/mutants.rst`. The chosen
