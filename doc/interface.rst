@@ -121,13 +121,14 @@ handshake latency and waits while the core is in reset.
 
 Accesses that need the core side take the handshake latency. At the rated
 clocks they are acknowledged 5 or 6 cfg_clk cycles after ``reg_req`` rises,
-and table accesses 6 or 7, back-to-back accesses included. After a cfg reset
-the cfg side first sends ``LIMIT`` to the core, and an access that waits for
-that transfer takes up to 17 cycles. Each further header that the soft input
-accepts during a table access delays it by one core_clk cycle. Such accesses
-wait while the core is in reset, and complete after it ends. Reads of
-unmapped addresses return 0, and writes to them or to read-only registers are
-acknowledged and ignored. A read of ``TABLE_COMMIT`` returns 0.
+and table accesses 6 or 7, back-to-back accesses included (run latency-1).
+After a cfg reset the cfg side first sends ``LIMIT`` to the core, so an
+access raised as the reset ends is acknowledged up to 17 cycles later. Each
+further header that the soft input accepts during a table access delays it
+by one core_clk cycle. Such accesses wait while the core is in reset, and
+complete after it ends. Reads of unmapped addresses return 0, and writes to
+them or to read-only registers are acknowledged and ignored. A read of
+``TABLE_COMMIT`` returns 0.
 
 3.2 Register map
 ----------------

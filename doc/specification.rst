@@ -481,7 +481,7 @@ A load takes 221 core_clk cycles from its start to the start of the decode,
 about one raw word a cycle. Beat 0 of the output frame is offered 100 cycles
 after the last slot of the decode. They hold the final flush pass of 64
 slots, a wait of 24 cycles, the drain of the lanes and the output registers,
-and do not vary.
+and do not vary (run latency-1).
 
 The soft input packs four beats into a raw word and holds up to four words.
 Each cycle the router grants a raw write to the word's bank when the decode,

@@ -214,6 +214,9 @@ eco-slew-2 (the same route step again; its row gives the routed figures),
 slew-fvt-1 (Vt swaps on its database), signoff-22 (the whole sign-off run
 on slew-fvt-1's layout, stopped in its ir check on a full disk) and
 signoff-23 (the whole run again: SIGNOFF PASS).
+``latency-1.rst`` covers latency-1, simulations of the RTL for the
+register-port latencies, decode delays and clock ratios. It is not a flow
+run and has no row.
 The timing of port-vt-t1, port-fvt-t1, eco-slew-1, eco-slew-2 and
 slew-fvt-1 is that of their sessions, with SS, TT and FF on the flow's
 extraction.

@@ -141,6 +141,10 @@ Open:
   is run only by the decode-core unit test under a stall-heavy package
   (11,557 stall cycles over seven codewords, against the reference model),
   never by the top-level testbench.
+* The testbench's 600 us watchdog and its 30 ns allowance for an
+  acknowledge that meets a core reset do not scale with the core_clk
+  period. With core_clk as slow as cfg_clk or slower, some tests fail on
+  those limits rather than on the design (`runs/latency-1.rst`, section 5).
 
 ## Layout of the repository
 
