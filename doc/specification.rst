@@ -479,9 +479,9 @@ has read it.
 
 A load takes 221 core_clk cycles from its start to the start of the decode,
 about one raw word a cycle. Beat 0 of the output frame is offered 100 cycles
-after the last slot of the decode. They hold the final flush pass of 64
-slots, a wait of 24 cycles, the drain of the lanes and the output registers,
-and do not vary (run latency-1).
+after the last slot of the decode. These cycles hold the final flush pass of
+64 slots, a wait of 24 cycles, the drain of the lanes and the output
+registers, and do not vary (run latency-1).
 
 The soft input packs four beats into a raw word and holds up to four words.
 Each cycle the router grants a raw write to the word's bank when the decode,
@@ -665,8 +665,8 @@ end.
 
 Signals use M1 to M7. The grid uses M1 and M2 rails, straps on M5 and M6,
 narrow M7 straps under the M9 pins that join M6 to M8, and a mesh on M8 and
-M9, whose M9 straps are the block's supply pins. Each
-macro's M4 supply pins are joined by M5 straps. Static IR drop must stay
+M9, whose M9 straps are the block's supply pins. Each macro's M4 supply pins
+are joined by M5 straps. Static IR drop must stay
 within 3% on each rail, counting 2.0 mW for each 256 x 128 macro and 0.3 mW
 for the 32 x 46 on top of their Liberty power (2.69 pJ a clock edge and
 0.13 mW of leakage).
