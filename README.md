@@ -133,7 +133,10 @@ Open:
   clock gates are the earliest sinks, and the flops alone spread 201.4 ps.
 * The project's idle-power, reset, scan and latency checks ran on
   port-vt-t1's layout. On slew-fvt-1's they had not ended when this pass
-  was recorded, and they have not run on that layout since.
+  was recorded, and they have not run on that layout since. The committed
+  flow rebuilt from an empty build folder to the global route with the
+  figures of cts-6 and grt-9 (`runs/rebuild-1.rst`). The detailed routes
+  and the stages after them were not run again.
 * The cell count is well over the plan's 52,000 (specification, section 8.1,
   gives the reason for four lanes).
 * Four mutants survive for reasons given in `runs/mutants.rst`. The chosen
