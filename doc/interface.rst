@@ -122,10 +122,12 @@ handshake latency and waits while the core is in reset.
 Accesses that need the core side take the handshake latency. At the rated
 clocks they are acknowledged 5 or 6 cfg_clk cycles after ``reg_req`` rises,
 and table accesses 6 or 7, back-to-back accesses included (run latency-1).
-After a cfg reset the cfg side first sends ``LIMIT`` to the core, so an
-access raised as the reset ends is acknowledged up to 17 cycles later. Each
-further header that the soft input accepts during a table access delays it
-by one core_clk cycle. Such accesses wait while the core is in reset, and
+After either reset the cfg side first sends ``LIMIT`` to the core, after any
+access that waited through a core reset, so an access that waited through a
+core reset or was raised within 16 cfg_clk cycles of a reset's end is
+acknowledged up to 24 cycles after that end (run latency-2). Each further
+header that the soft input accepts during a table access delays it by one
+core_clk cycle. Such accesses wait while the core is in reset, and
 complete after it ends. Reads of unmapped addresses return 0, and writes to
 them or to read-only registers are acknowledged and ignored. A read of
 ``TABLE_COMMIT`` returns 0.
@@ -247,10 +249,11 @@ Soft input and decode on a bank             Raw words wait for free bank
 Register access needing the core during a   The access waits without
 core reset                                  ``reg_ack`` and completes after
                                             the reset.
-Table commit in flight and a cfg reset      The commit is carried out whole,
-                                            without ``reg_ack``. A request
-                                            still high when the reset ends is
-                                            then carried out again, with
-                                            ``TABLE_LOW`` at 0 (Design
-                                            Specification, section 7.2).
+Table commit in flight and a cfg reset      The table keeps its whole old
+                                            word or takes the whole new one.
+                                            A request still high when the
+                                            reset ends is then carried out as
+                                            a new access, with ``TABLE_LOW``
+                                            at 0 (Design Specification,
+                                            section 7.2).
 ==========================================  ==================================

@@ -14,7 +14,9 @@ Run latency-1 measured the register-port latencies, the load and output
 delays, the STATUS and counter timing, the cfg reset cases and the range of
 clock ratios on the RTL. ``runs/scripts/latency-1.sh`` patches a copy of the
 top-level testbench with ``runs/scripts/latency-1.patch`` and builds it with
-Verilator as the bench check does::
+Verilator as the bench check does (``runs/scripts/measure_build.sh``, which
+run latency-2 shares; the script was run again after the build step moved
+there, with the same 127 results)::
 
     bash runs/scripts/latency-1.sh
 
@@ -65,9 +67,9 @@ goes first.
 
 A header snapshot has priority at the table, and each header delays a table
 access by one core_clk cycle. A run of 64 header beats held a
-``TABLE_READ_LOW`` to 19 cycles::
+``TABLE_READ_LOW`` to 19 or 20 cycles (``figures.txt``, four seeds)::
 
-    STAT header run of 64 beats: READ_LOW             min 19   max 19   n 3
+    header run of 64 beats: READ_LOW                           min   19 max   20 n     12
 
 3 Load, decode end and output
 =============================
@@ -148,7 +150,9 @@ The phase coverage of section 1 is sampled, not exhaustive. At exactly the
 rated ratio the phases of the ``LIMIT`` transfer and of the access after it
 are linked. By the flop count a ratio near it allows one cycle more in the
 cfg reset rows of section 2 (15 and 16 cycles from the first edge out of
-reset), which no run sampled. The bound of 17 cycles in the Interface
-Specification, section 3.1, includes that cycle. No bound holds against a
+reset), which no run sampled. The bound of 17 cycles that the Interface
+Specification, section 3.1, took from this run included that cycle. Run
+latency-2 (``runs/latency-2.rst``) measured the latency after either reset
+and replaced it. No bound holds against a
 run of header beats. The testbench's watchdog and reset allowance do not
 scale with the core_clk period, and were left as they are.

@@ -220,6 +220,9 @@ folder to the global route, with cts-6's and grt-9's figures).
 ``latency-1.rst`` covers latency-1, simulations of the RTL for the
 register-port latencies, decode delays and clock ratios. It is not a flow
 run and has no row.
+``latency-2.rst`` covers latency-2, simulations of the RTL for the register
+latency after the end of a reset and for table commits that a cfg reset
+meets at the cfg side. It is not a flow run and has no row either.
 The timing of port-vt-t1, port-fvt-t1, eco-slew-1, eco-slew-2 and
 slew-fvt-1 is that of their sessions, with SS, TT and FF on the flow's
 extraction.
