@@ -116,6 +116,7 @@ slew-fvt-1     2026-12-27  Vt swaps    +3.6      0         +3.5 (FF)    -       
 signoff-22     2026-12-27  sign-off    -         -         -            -         0          stopped, full disk
 signoff-23     2026-12-27  sign-off    +3.4      0         met          -         0          slew-fvt-1, PASS
 rebuild-1      2026-12-28  global rt.  -117.6    -14.87    +5.6 (FF)    0         -          23,487, 60%
+rebuild-2      2026-12-28  routing     -147.2    -22.71    -3.3 (FF)    -         0          23,487, 60%
 =============  ==========  ==========  ========  ========  ===========  ========  =========  =====================
 
 Records: ``first_synthesis.rst`` (synth-trial), ``place-1.rst`` (place-1 and place-2),
@@ -216,7 +217,9 @@ slew-fvt-1 (Vt swaps on its database), signoff-22 (the whole sign-off run
 on slew-fvt-1's layout, stopped in its ir check on a full disk) and
 signoff-23 (the whole run again: SIGNOFF PASS).
 ``rebuild-1.rst`` covers rebuild-1 (the committed flow from an empty build
-folder to the global route, with cts-6's and grt-9's figures).
+folder to the global route, with cts-6's and grt-9's figures) and
+rebuild-2 (its detailed route at eight threads; timing of the flow's
+extraction).
 ``latency-1.rst`` covers latency-1, simulations of the RTL for the
 register-port latencies, decode delays and clock ratios. It is not a flow
 run and has no row.

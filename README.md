@@ -135,8 +135,10 @@ Open:
   port-vt-t1's layout. On slew-fvt-1's they had not ended when this pass
   was recorded, and they have not run on that layout since. The committed
   flow rebuilt from an empty build folder to the global route with the
-  figures of cts-6 and grt-9 (`runs/rebuild-1.rst`). The detailed routes
-  and the stages after them were not run again.
+  figures of cts-6 and grt-9 (`runs/rebuild-1.rst`). Its detailed route,
+  at eight threads, came close to route-6's at twelve (rebuild-2: setup
+  -147.2 ps against -148.5 ps, 0 DRC markers). The stages after it were not
+  run again.
 * The cell count is well over the plan's 52,000 (specification, section 8.1,
   gives the reason for four lanes).
 * Four mutants survive for reasons given in `runs/mutants.rst`. The chosen
